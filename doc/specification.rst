@@ -1,0 +1,225 @@
+Zephyr-ITP specification
+========================
+
+Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per core cycle at 800 MHz, with the two SMT threads alternating, and returns each prediction four cycles after its request when the prediction port is not stalled. It predicts returns from a per-thread return-address stack and indirect jumps and calls from six tagged tables and an untagged base table held in SRAM. The block is one flat level (`itp`) on the ASAP7 kit. The ports, registers, resets and the outcome of every conflict are given in the interface specification. This document gives the function exactly enough to model it, then the pipeline, floorplan, clocking and budgets.
+
+Parameters
+----------
+
+The number of tagged tables `NUM_TAGGED_TABLES` (N) in `itp_pkg` is the only sizing parameter. It is 6 in this release, and the block is correct for any value from 5 to 8. Table 0 is the base table and tables 1 to N are tagged, in order of increasing history length.
+
+============================  ==========================================  ============
+Quantity                      Value                                       At N = 6
+============================  ==========================================  ============
+address field width           46 bits (address bits [47:2])               46
+tagged tables                 N                                           6
+history length of table i     `HISTORY_LENGTHS[8 - N + i - 1]`            12 to 64
+history length list           4, 8, 12, 16, 24, 32, 48, 64                
+provider field width P        ceil(log2(N + 1))                           3
+metadata width M              27 N + 9 + 2 + P                            176
+SRAM macros                   2 (N + 1) of 256x64 and 2 of 128x64         16
+============================  ==========================================  ============
+
+At N = 6 the tagged tables use history lengths 12, 16, 24, 32, 48 and 64.
+
+Function
+--------
+
+Every address field carries address bits [47:2], so bit 0 of a field is address bit 2. In the formulas below, `fold(x, w)` of an L-bit vector x is the w-bit exclusive OR of the slices `x[w*j +: w]` for j = 0, 1, ..., with bits at or above L taken as zero. `reverse(x)` of an L-bit vector has `reverse(x)[j] = x[L-1-j]`.
+
+Key state
+~~~~~~~~~
+
+Each thread owns its key state, and nothing of one thread changes the other's.
+
+=================  =======  ===================================================  ==========
+State              Width    Content                                              Reset
+=================  =======  ===================================================  ==========
+stack              32 x 46  return-address stack entries S[0] to S[31]           all zero
+stack pointer sp   5        index of the top entry, modulo 32                    0
+path history h     64       history of branch addresses and targets              0
+stack fold s       16       fold of the top three entries, registered            0
+=================  =======  ===================================================  ==========
+
+The stack fold is `s = fold(u, 16)` with the 48-bit vector `u = {2'b0, S[sp]} ^ {1'b0, S[sp-1], 1'b0} ^ {S[sp-2], 2'b0}` (entry indices modulo 32). It is recomputed from the registered stack in every cycle, so it follows a stack change one cycle later.
+
+A lookup of kind k with address field p changes its thread's stack in stage A:
+
+=====  ===============  ================================================================
+kind   branch           stack change
+=====  ===============  ================================================================
+0      indirect jump    none
+1      direct call      sp = sp + 1, then S[sp] = p + 1 (the return address)
+2      indirect call    sp = sp + 1, then S[sp] = p + 1
+3      return           sp = sp - 1 (the entry stays)
+=====  ===============  ================================================================
+
+The path history is updated in stage B with the lookup's address field p and its target field t: `h = {h[60:0], 3'b0} ^ {58'b0, p[5:0] ^ t[5:0]}`. The target field t is the lookup's `pred_target`, which is zero when `pred_hit` is low. A repair uses the resolved branch's correct target instead.
+
+Index and tag
+~~~~~~~~~~~~~
+
+For a lookup of address field p, with the thread's history h and stack fold s, and with `seed[k]` the committed 32-bit seed of table k:
+
+=====================  ====================================================================
+Value                  Formula
+=====================  ====================================================================
+base index             `fold(p, 9) ^ seed[0][8:0]`
+index of table i       `fold(p, 9) ^ fold(h[L-1:0], 9) ^ s[8:0] ^ seed[i][8:0]`
+tag of table i         `fold(p, 16) ^ fold(reverse(h[L-1:0]), 16) ^ {s[7:0], s[15:8]} ^ seed[i][31:16]`
+=====================  ====================================================================
+
+L is the history length of table i. Index bit 8 selects the bank and bits [7:0] the row, so each table holds 512 entries.
+
+Entries
+~~~~~~~
+
+Every table entry is one 64-bit SRAM word. Base entries leave the tag and useful bit at zero. Bits [63:53] are always written as zero. A confidence of zero marks an empty entry.
+
+=========  =================  ==================================================
+Bits       Field              Meaning
+=========  =================  ==================================================
+[15:0]     tag                partial tag (tagged tables only)
+[17:16]    confidence         0 empty, 1 to 3 valid
+[18]       useful             set when the entry provided a correct prediction
+[22:19]    region             pointer into the region table
+[52:23]    offset             target address bits [31:2]
+=========  =================  ==================================================
+
+The region table holds 16 entries of target address bits [47:32] in flops, all zero after a core reset. A table entry's target is `{R[region], offset}` in address bits [47:2].
+
+Prediction
+~~~~~~~~~~
+
+For table i (1 to N) the entry read at its index hits when the table is enabled, its bank was not taken by a forced training write or debug read in that cycle, its confidence is not zero and its tag equals the lookup's tag. The base entry hits when the base table is enabled, its bank was not taken and its confidence is not zero. The provider is the highest-numbered tagged table that hits, else the base table (provider 0).
+
+=============  ===============================================================================
+Kind           Prediction
+=============  ===============================================================================
+0, 2           `pred_hit` is high when the provider's entry hits, and the target is that entry's
+1              `pred_hit` is low and the target is zero
+3              `pred_hit` is high and the target is the stack top S[sp] before the pop
+=============  ===============================================================================
+
+When the global enable or the thread's enable is low, `pred_hit` is low and the target is zero for every kind. When `pred_hit` is low the target is zero.
+
+Metadata
+~~~~~~~~
+
+Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The metadata is computed the same way for every kind.
+
+==========================  ================  =================================================
+Bits                        Field             Content
+==========================  ================  =================================================
+[27(i-1) +: 9]              index of table i  the index computed above
+[27(i-1) + 9 +: 16]         tag of table i    the tag computed above
+[27(i-1) + 25]              hit of table i    table i hit
+[27(i-1) + 26]              useful of table i useful bit of the entry read (zero if taken)
+[27N +: 9]                  base index        the base index
+[27N + 9 +: 2]              confidence        confidence of the provider's entry, zero if no hit
+[27N + 11 +: P]             provider          0 for the base table, else the table number
+==========================  ================  =================================================
+
+Training
+~~~~~~~~
+
+A retire update of kind 0 or 2 trains the tables. Updates of kind 1 and 3 only free their checkpoint slot. From the update's target r, mispredict flag and metadata (provider p with confidence c):
+
+1. The region pointer q is the lowest region entry equal to r[47:32]. When none is equal, the entry at the replacement pointer v is written with r[47:32], q = v, and v advances by one modulo 16. The pointer v is zero after a core reset.
+2. Provider write. Table p (the base table when p = 0) is written at its index from the metadata with the tag from the metadata (zero for the base table), confidence 1 on a mispredict and min(c + 1, 3) otherwise, useful set when not mispredicted, region q and offset r[31:2].
+3. Allocation, on a mispredict with p < N only. Table j is the lowest-numbered table above p whose useful bit in the metadata is zero, or table p + 1 when every such table has it set. Table j is written at its index with its tag, confidence 1, useful clear, region q and offset r[31:2].
+
+Training writes are write-only: the metadata carries every field that a write needs, and no entry is read for training.
+
+Scheduling of training writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retire queue holds eight updates and writes them in acceptance order. The update at the head writes each of its (at most two) tables in the first cycle in which the addressed bank is idle, the two tables independently. A lookup in stage A reads one bank of every table, so the other bank is idle. A write that has waited 16 cycles takes its bank in the next cycle, and the lookup in that cycle treats that table as a miss. Debug reads are scheduled the same way, below training writes. In each cycle a bank serves one access in this order of priority: the table clear, a forced training write, a forced debug read, a lookup, a training write, a debug read.
+
+Checkpoints
+~~~~~~~~~~~
+
+Each thread has 64 checkpoint slots, allocated in acceptance order and returned in `pred_ckpt`. In stage A the lookup writes its slot with the thread's state before the lookup: the path history h, the stack pointer sp and the entry S[sp + 1] that a push would overwrite. Each thread keeps its next slot, its oldest slot and a count of slots in use (0 to 63). A retire frees the thread's oldest slot. A thread is not ready for requests while 63 slots are in use, so the next slot is never also the oldest live slot.
+
+Repair
+~~~~~~
+
+A resolve of thread t names slot x. Slot x is allocated when `(x - oldest) mod 64` is less than the count in use, taken after every request accepted up to and including the resolve's own cycle. A resolve of an unallocated slot is a no-op. Otherwise the repair restores h, sp and S[sp + 1] from slot x's checkpoint and then:
+
+===========================  ================================================================  ===========================
+Resolve                      Key state after the repair                                        Slots
+===========================  ================================================================  ===========================
+mispredict (flush low)       the restored state with the branch applied again with its kind    slots after x are freed,
+                             and correct target (stack change as above, history with the       next slot is x + 1
+                             correct target)
+flush (flush high)           the restored state                                                slot x and later slots are
+                                                                                                freed, next slot is x
+===========================  ================================================================  ===========================
+
+Every lookup of thread t in a freed slot that is still inside the block is discarded, and older lookups complete. The folds follow the restored history.
+
+Pipeline
+--------
+
+========  =====  ================================================================================
+Stage     Cycle  Work
+========  =====  ================================================================================
+R         0      request presented; accepted at the clock edge when `fetch_valid` and `fetch_ready[fetch_thread]`
+A         1      index and tag of every table, SRAM address and bank select, checkpoint write, stack push or pop, stack top read
+B         2      SRAM read data, tag compare beside each table, longest-match select, path history and folds updated into the key registers
+C         3      region table read rebuilds target bits [47:32], metadata assembled, prediction queue written
+Q         4      `pred_valid` from the queue output register, transfer when `pred_ready`
+========  =====  ================================================================================
+
+A thread accepted in cycle n can be accepted again in cycle n + 2, so each thread looks up every other cycle and the two threads together fill every cycle. Cycle B is the architectural loop: the next lookup of the same thread hashes with the history that cycle B writes. The region table read is kept out of that loop because the history is updated from address and offset bits only.
+
+Three credits per thread cover the five cycles that a request holds its queue place, so one lookup per cycle is sustained with a registered `fetch_ready`, and no prediction is lost when `pred_ready` falls.
+
+A repair occupies four cycles. The resolve is registered in the cycle after its acceptance (cycle 1), while both threads are not ready. The checkpoint is read in cycle 2, which has no lookup in stage A, and the key registers are restored at the end of cycle 3. The repaired thread is not ready in cycles 1 to 3, and the stack fold is recomputed in cycle 4, in which the thread can be accepted again. The other thread loses only cycle 1.
+
+After a core reset the table clear writes row i of all 14 banks with zero in its cycle i, for 256 cycles, and the fetch, resolve and retire ports stay not ready until it ends.
+
+Units
+-----
+
+===================  ==========================================================================
+Module               Function
+===================  ==========================================================================
+`itp`                top: ports, unit instances
+`itp_pkg`            parameters, entry and metadata layout
+`itp_fetch_stage`    request register, credits, slot allocation, per-thread ready
+`itp_key`            one per thread: stack, stack pointer, path history, folds, stack fold
+`itp_hash`           index and tag of every table in stage A
+`itp_table`          one per table: two bank wrappers, bank arbitration, read mux, tag compare
+`itp_select`         longest-match select, prediction and metadata
+`itp_region`         region table: rebuild read, match and replacement, debug read
+`itp_checkpoint`     two 128x64 SRAMs forming one 128-bit checkpoint word at {thread, slot}
+`itp_pred_queue`     prediction queue, output register, discard by slot
+`itp_resolve`        resolve register and repair sequence
+`itp_retire`         retire register, retire queue, training write scheduler, table clear, debug reads
+`itp_ahb`            AHB-Lite slave and configuration registers (hclk)
+`itp_config_sync`    configuration and debug handshakes between hclk and clk
+`itp_sram_256x64`    wrapper of `fakeram_256x64`
+`itp_sram_128x64`    wrapper of `fakeram7_128x64`
+`itp_clock_gate`     wrapper of the kit's ICG cell
+`itp_sync`           two-flop synchroniser
+`itp_reset_sync`     core reset synchroniser
+===================  ==========================================================================
+
+Clocking and resets
+-------------------
+
+=============  ===========  ===================  ============================================
+Clock          Port         Period               Domain
+=============  ===========  ===================  ============================================
+core           `clk`        1.25 ns              everything but the AHB slave
+fabric         `hclk`       2.5 ns, asynchronous `itp_ahb` and the fabric half of the handshakes
+scan shift     both         10 ns, in phase      every scan flop, mode `shift`
+=============  ===========  ===================  ============================================
+
+Only two kinds of signal cross between the domains: single-bit requests and acknowledges through `itp_sync`, and hold registers that are stable while the request that qualifies them is high. The interface specification gives the resets.
+
+Floorplan
+---------
+
+The floorplan and its derivation are given in the floorplan section of the implementation notes, which the flow scripts follow.
