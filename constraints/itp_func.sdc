@@ -88,6 +88,26 @@ set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
 set_output_delay {*}$outside -max 1250 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
+# clk and hclk crossings
+# The clocks are asynchronous. Every crossing is bounded to one core period without clock latency, and its hold check is cut, because the receiving side never samples the launching edge's data in the same cycle.
+set core_first_stages [get_pins {u_config_sync.u_config_request_sync.first_stage*/D u_config_sync.u_debug_request_sync.first_stage*/D}]
+set fabric_first_stages [get_pins {u_config_sync.u_config_acknowledge_sync.first_stage*/D u_config_sync.u_debug_acknowledge_sync.first_stage*/D u_config_sync.u_core_ready_sync.first_stage*/D}]
+set fabric_hold_registers [get_cells {u_config_sync.control_hold* u_config_sync.table_enable_hold* u_config_sync.seed_hold* u_config_sync.debug_hold*}]
+set core_hold_registers [get_cells {debug_result*}]
+
+# request synchronisers into the core
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
+set_false_path -hold -from [get_clocks hclk] -to $core_first_stages
+# acknowledge and ready synchronisers into the fabric
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $fabric_first_stages
+set_false_path -hold -from [get_clocks clk] -to $fabric_first_stages
+# configuration and debug command hold registers, stable while their request is high
+set_max_delay 1250 -ignore_clock_latency -from $fabric_hold_registers -to [get_clocks clk]
+set_false_path -hold -from $fabric_hold_registers -to [get_clocks clk]
+# debug result register, stable while its acknowledge is high
+set_max_delay 1250 -ignore_clock_latency -from $core_hold_registers -to [get_clocks hclk]
+set_false_path -hold -from $core_hold_registers -to [get_clocks hclk]
+
 # hclk: fabric reset
 # hresetn is released synchronously to hclk and is timed as an AHB input. Its gate onto hreadyout only acts on the asynchronous assertion, and the release leaves hreadyout at its reset value of 1, so that path carries no timed transition.
 set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]

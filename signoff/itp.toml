@@ -29,5 +29,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and the chains are stitched after global placement"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the reset synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "held inactive by case analysis while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_request", "u_config_sync.debug_read_request"]
+reason = "handshake requests from the fabric into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.debug_read_acknowledge", "tables_ready"]
+reason = "handshake acknowledges and the core's ready state into the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.control_hold", "u_config_sync.table_enable_hold", "u_config_sync.seed_hold", "u_config_sync.debug_hold"]
+reason = "hold registers that never change while their request is high, loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["debug_result", "debug_result_error"]
+reason = "debug result that never changes while its acknowledge is high, loaded on the synchronised acknowledge"
+
 [power]
 workload = "test=workload"
