@@ -14,6 +14,8 @@ module itp_hash
 
   logic [INDEX_WIDTH-1:0] pc_index;
   logic [TAG_WIDTH-1:0] pc_tag;
+  logic [NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] thread_index_fold;
+  logic [NUM_TAGGED_TABLES-1:0][TAG_WIDTH-1:0] thread_tag_fold;
   logic [STACK_FOLD_WIDTH-1:0] thread_stack_fold;
   logic [TAG_WIDTH-1:0] swapped_stack_fold;
 
@@ -27,6 +29,8 @@ module itp_hash
     end
   end
 
+  assign thread_index_fold = index_fold[lookup_thread];
+  assign thread_tag_fold = tag_fold[lookup_thread];
   assign thread_stack_fold = stack_fold[lookup_thread];
   assign swapped_stack_fold = {thread_stack_fold[7:0], thread_stack_fold[15:8]};
 
@@ -36,8 +40,8 @@ module itp_hash
 
   // tagged tables
   for (genvar i = 1; i < NUM_TABLES; i++) begin : tagged_table
-    assign lookup_index[i] = pc_index ^ index_fold[lookup_thread][i-1] ^ thread_stack_fold[INDEX_WIDTH-1:0] ^ seed[i][INDEX_WIDTH-1:0];
-    assign lookup_tag[i] = pc_tag ^ tag_fold[lookup_thread][i-1] ^ swapped_stack_fold ^ seed[i][31:16];
+    assign lookup_index[i] = pc_index ^ thread_index_fold[i-1] ^ thread_stack_fold[INDEX_WIDTH-1:0] ^ seed[i][INDEX_WIDTH-1:0];
+    assign lookup_tag[i] = pc_tag ^ thread_tag_fold[i-1] ^ swapped_stack_fold ^ seed[i][31:16];
   end
 
   for (genvar k = 0; k < NUM_TABLES; k++) begin : bank

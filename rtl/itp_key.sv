@@ -139,6 +139,7 @@ module itp_key
 
   for (genvar i = 0; i < NUM_TAGGED_TABLES; i++) begin : table_fold
     localparam int LENGTH = history_length(i + 1);
+    localparam int UPDATE_LENGTH = LENGTH < UPDATE_WIDTH ? LENGTH : UPDATE_WIDTH;
 
     logic [INDEX_WIDTH-1:0] shifted_index;
     logic [TAG_WIDTH-1:0] shifted_tag;
@@ -164,7 +165,7 @@ module itp_key
     always_comb begin
       update_index = '0;
       update_tag = '0;
-      for (int j = 0; j < UPDATE_WIDTH && j < LENGTH; j++) begin
+      for (int j = 0; j < UPDATE_LENGTH; j++) begin
         update_index[j % INDEX_WIDTH] ^= history_update[j];
         update_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= history_update[j];
       end

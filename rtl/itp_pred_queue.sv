@@ -37,7 +37,6 @@ module itp_pred_queue
   localparam int ENTRIES = NUM_THREADS * CREDITS - 1;
 
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [ENTRIES-1:0] entry_discard;
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] oldest;
@@ -70,6 +69,7 @@ module itp_pred_queue
     logic [ADDRESS_WIDTH-1:0] target;
     logic [META_WIDTH-1:0] meta;
     logic [SLOT_WIDTH-1:0] distance;
+    logic [ENTRIES-1:0] older;
 
     itp_clock_gate u_gate (
       .clk(clk),
@@ -93,30 +93,24 @@ module itp_pred_queue
     assign entry_hit[e] = hit;
     assign entry_target[e] = target;
     assign entry_meta[e] = meta;
+
+    // bit j is set when this entry is older than entry j
+    always_ff @(posedge clk) begin
+      if (reset)
+        older <= '0;
+      else if (store && free_select[e])
+        older <= '0;
+      else if (store)
+        older <= older | free_select;
+    end
+
+    assign oldest[e] = live[e] && (live & ~older & ~(ENTRIES'(1) << e)) == '0;
   end
 
-  // oldest live entry and lowest free entry
+  // live entries and the lowest free entry
   assign live = entry_valid & ~entry_discard;
   assign any_live = live != '0;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      oldest[i] = live[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i)
-          oldest[i] = oldest[i] && (!live[j] || older[i][j]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      free_select[e] = !entry_valid[e];
-      for (int j = 0; j < e; j++) begin
-        free_select[e] = free_select[e] && entry_valid[j];
-      end
-    end
-  end
+  assign free_select = ~entry_valid & (entry_valid + ENTRIES'(1));
 
   // an item from stage C goes straight to the output register when nothing older waits
   assign output_load = output_free && (any_live || write_valid);
@@ -154,20 +148,10 @@ module itp_pred_queue
 
   // entry state
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       entry_valid <= '0;
-      older <= '0;
-    end else begin
+    else
       entry_valid <= (entry_valid & ~entry_discard & ~(oldest & {ENTRIES{output_free}})) | (free_select & {ENTRIES{store}});
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = 0; j < ENTRIES; j++) begin
-          if (i != j && store && free_select[j])
-            older[i][j] <= 1'b1;
-          else if (i != j && store && free_select[i])
-            older[i][j] <= 1'b0;
-        end
-      end
-    end
   end
 
   // output register

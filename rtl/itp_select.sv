@@ -55,13 +55,8 @@ module itp_select
   // longest match
   logic [NUM_TABLES-1:0] provider_select;
 
-  always_comb begin
-    for (int k = 0; k < NUM_TABLES; k++) begin
-      provider_select[k] = hit[k];
-      for (int j = k + 1; j < NUM_TABLES; j++) begin
-        provider_select[k] = provider_select[k] && !hit[j];
-      end
-    end
+  for (genvar k = 0; k < NUM_TABLES; k++) begin : longest
+    assign provider_select[k] = hit[k] && (hit >> (k + 1)) == '0;
   end
 
   logic [OFFSET_WIDTH-1:0] selected_offset;
