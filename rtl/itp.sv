@@ -220,7 +220,8 @@ module itp
   );
 
   // key state of each thread
-  logic [5:0] history_update;
+  logic [5:0] update_pc;
+  logic [5:0] update_target;
   logic restore_valid;
   logic restore_thread;
   logic [HISTORY_WIDTH-1:0] restore_history;
@@ -248,7 +249,8 @@ module itp
       .lookup_pc(stage_a_pc),
       .update_valid(stage_b_valid),
       .update_thread(stage_b_thread),
-      .history_update(history_update),
+      .update_pc(update_pc),
+      .update_target(update_target),
       .restore_valid(restore_valid),
       .restore_thread(restore_thread),
       .restore_history(restore_history),
@@ -346,7 +348,8 @@ module itp
     .entry(table_entry),
     .index(table_index),
     .tag(table_tag),
-    .history_update(history_update),
+    .update_pc(update_pc),
+    .update_target(update_target),
     .rebuild_pointer(rebuild_pointer),
     .rebuild_upper(rebuild_upper),
     .prediction_hit(prediction_hit),

@@ -16,7 +16,8 @@ module itp_key
   // stage B
   input  logic update_valid,
   input  logic update_thread,
-  input  logic [5:0] history_update,
+  input  logic [5:0] update_pc,
+  input  logic [5:0] update_target,
 
   // repair
   input  logic restore_valid,
@@ -102,16 +103,31 @@ module itp_key
   end
 
   // registered stack reads
-  logic [ADDRESS_WIDTH-1:0] top_entry;
-  logic [ADDRESS_WIDTH-1:0] second_entry;
-  logic [ADDRESS_WIDTH-1:0] third_entry;
+  // The four entries from sp - 2 to sp + 1 lie in two neighbouring groups of four, so two group
+  // reads and one lane shift replace four full 32-way reads, at about half the multiplexers.
+  localparam int GROUPS = STACK_DEPTH / 4;
+  localparam int GROUP_WIDTH = $clog2(GROUPS);
+
+  logic [GROUPS-1:0][3:0][ADDRESS_WIDTH-1:0] stack_groups;
+  logic [STACK_POINTER_WIDTH-1:0] window_base;
+  logic [GROUP_WIDTH-1:0] low_group;
+  logic [GROUP_WIDTH-1:0] high_group;
+  logic [7:0][ADDRESS_WIDTH-1:0] group_pair;
+  logic [3:0][ADDRESS_WIDTH-1:0] window;
   logic [3*STACK_FOLD_WIDTH-1:0] fold_input;
   logic [STACK_FOLD_WIDTH-1:0] fold_value;
 
-  assign top_entry = stack[stack_pointer];
-  assign second_entry = stack[stack_pointer - ONE];
-  assign third_entry = stack[stack_pointer - TWO];
-  assign fold_input = {2'b00, top_entry} ^ {1'b0, second_entry, 1'b0} ^ {third_entry, 2'b00};
+  assign stack_groups = stack;
+  assign window_base = stack_pointer - TWO;
+  assign low_group = window_base[STACK_POINTER_WIDTH-1:2];
+  assign high_group = low_group + GROUP_WIDTH'(1);
+  assign group_pair = {stack_groups[high_group], stack_groups[low_group]};
+
+  for (genvar w = 0; w < 4; w++) begin : window_lane
+    assign window[w] = group_pair[{1'b0, window_base[1:0]} + 3'(w)];
+  end
+
+  assign fold_input = {2'b00, window[2]} ^ {1'b0, window[1], 1'b0} ^ {window[0], 2'b00};
   assign fold_value = fold_input[15:0] ^ fold_input[31:16] ^ fold_input[47:32];
 
   always_ff @(posedge clk) begin
@@ -121,58 +137,59 @@ module itp_key
       stack_next <= '0;
     end else begin
       stack_fold <= fold_value;
-      stack_top <= top_entry;
-      stack_next <= stack[stack_pointer + ONE];
+      stack_top <= window[2];
+      stack_next <= window[3];
     end
   end
 
   // next history and folds
-  logic [HISTORY_WIDTH-1:0] shifted_history;
+  logic [HISTORY_WIDTH-1:0] early_history;
   logic [HISTORY_WIDTH-1:0] lookup_history;
   logic [NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] lookup_index_fold;
   logic [NUM_TAGGED_TABLES-1:0][TAG_WIDTH-1:0] lookup_tag_fold;
   logic [NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] restore_index_fold;
   logic [NUM_TAGGED_TABLES-1:0][TAG_WIDTH-1:0] restore_tag_fold;
 
-  assign shifted_history = {history[HISTORY_WIDTH-4:0], 3'b000};
-  assign lookup_history = shifted_history ^ {{(HISTORY_WIDTH-UPDATE_WIDTH){1'b0}}, history_update};
+  // the pc bits are early and join the shifted history, the target bits from cycle B join last
+  assign early_history = {history[HISTORY_WIDTH-4:0], 3'b000} ^ {{(HISTORY_WIDTH-UPDATE_WIDTH){1'b0}}, update_pc};
+  assign lookup_history = early_history ^ {{(HISTORY_WIDTH-UPDATE_WIDTH){1'b0}}, update_target};
 
   for (genvar i = 0; i < NUM_TAGGED_TABLES; i++) begin : table_fold
     localparam int LENGTH = history_length(i + 1);
     localparam int UPDATE_LENGTH = LENGTH < UPDATE_WIDTH ? LENGTH : UPDATE_WIDTH;
 
-    logic [INDEX_WIDTH-1:0] shifted_index;
-    logic [TAG_WIDTH-1:0] shifted_tag;
+    // Synthesis keeps these nets so that the late target bits pass one XOR, not the whole tree.
+    (* keep *) logic [INDEX_WIDTH-1:0] early_index;
+    (* keep *) logic [TAG_WIDTH-1:0] early_tag;
     logic [INDEX_WIDTH-1:0] update_index;
     logic [TAG_WIDTH-1:0] update_tag;
     logic [INDEX_WIDTH-1:0] restored_index;
     logic [TAG_WIDTH-1:0] restored_tag;
 
     always_comb begin
-      shifted_index = '0;
-      shifted_tag = '0;
+      early_index = '0;
+      early_tag = '0;
       restored_index = '0;
       restored_tag = '0;
       for (int j = 0; j < LENGTH; j++) begin
-        shifted_index[j % INDEX_WIDTH] ^= shifted_history[j];
-        shifted_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= shifted_history[j];
+        early_index[j % INDEX_WIDTH] ^= early_history[j];
+        early_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= early_history[j];
         restored_index[j % INDEX_WIDTH] ^= restore_history[j];
         restored_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= restore_history[j];
       end
     end
 
-    // the update bits arrive late in cycle B, so they join the fold last
     always_comb begin
       update_index = '0;
       update_tag = '0;
       for (int j = 0; j < UPDATE_LENGTH; j++) begin
-        update_index[j % INDEX_WIDTH] ^= history_update[j];
-        update_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= history_update[j];
+        update_index[j % INDEX_WIDTH] ^= update_target[j];
+        update_tag[(LENGTH - 1 - j) % TAG_WIDTH] ^= update_target[j];
       end
     end
 
-    assign lookup_index_fold[i] = shifted_index ^ update_index;
-    assign lookup_tag_fold[i] = shifted_tag ^ update_tag;
+    assign lookup_index_fold[i] = early_index ^ update_index;
+    assign lookup_tag_fold[i] = early_tag ^ update_tag;
     assign restore_index_fold[i] = restored_index;
     assign restore_tag_fold[i] = restored_tag;
   end

@@ -18,7 +18,8 @@ module itp_select
   input  entry_t [NUM_TABLES-1:0] entry,
   input  logic [NUM_TABLES-1:0][INDEX_WIDTH-1:0] index,
   input  logic [NUM_TABLES-1:0][TAG_WIDTH-1:0] tag,
-  output logic [5:0] history_update,
+  output logic [5:0] update_pc,
+  output logic [5:0] update_target,
 
   // stage C
   output logic [REGION_POINTER_WIDTH-1:0] rebuild_pointer,
@@ -90,7 +91,8 @@ module itp_select
   assign predicted = return_prediction || table_hit;
 
   assign target_low_bits = ({6{table_prediction}} & selected_offset[5:0]) | ({6{return_prediction}} & stage_b_return_target[5:0]);
-  assign history_update = stage_b_pc_low ^ target_low_bits;
+  assign update_pc = stage_b_pc_low;
+  assign update_target = target_low_bits;
 
   // metadata
   logic [META_WIDTH-1:0] meta;
