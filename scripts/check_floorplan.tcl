@@ -71,11 +71,12 @@ foreach inst [$block getInsts] {
 }
 
 # utilisation at the floorplan
-# The outline is sized from the synthesised cell area and the macros' LEF area, before scan, taps and repair.
+# The outline is sized from the synthesised cells and the macros' LEF area, before scan, taps and repair.
+# ABC's buffers are removed at the floorplan, so they do not count.
 set cell_area 0.0
 set stat_file [open $synth_stat]
 foreach line [split [read $stat_file] \n] {
-  if {[regexp {^\s*\d+\s+([0-9.eE+]+)\s+(\S+_ASAP7_75t_\S+)\s*$} $line -> area name]} {
+  if {[regexp {^\s*\d+\s+([0-9.eE+]+)\s+(\S+_ASAP7_75t_\S+)\s*$} $line -> area name] && ![regexp {^(BUF|HB)} $name]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
