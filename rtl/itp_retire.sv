@@ -107,6 +107,7 @@ module itp_retire
   logic [INDEX_WIDTH-1:0] allocate_index;
   logic [TAG_WIDTH-1:0] allocate_tag;
   logic [NUM_TABLES-1:0] update_tables;
+  logic [NUM_TABLES-1:0] update_banks;
 
   always_comb begin
     provider = update_meta[META_PROVIDER_LSB +: PROVIDER_WIDTH];
@@ -147,11 +148,13 @@ module itp_retire
 
     for (int k = 0; k < NUM_TABLES; k++) begin
       update_tables[k] = (provider == PROVIDER_WIDTH'(k)) || (allocate && allocate_table == PROVIDER_WIDTH'(k));
+      update_banks[k] = provider == PROVIDER_WIDTH'(k) ? provider_index[BANK_BIT] : allocate_index[BANK_BIT];
     end
   end
 
   // retire queue
-  logic [QUEUE_DEPTH-1:0][NUM_TABLES-1:0] queue_pending;
+  logic [QUEUE_DEPTH-1:0][NUM_TABLES-1:0] queue_tables;
+  logic [QUEUE_DEPTH-1:0][NUM_TABLES-1:0] queue_banks;
   queue_address_t [QUEUE_DEPTH-1:0] queue_address;
   queue_data_t [QUEUE_DEPTH-1:0] queue_data;
   logic [QUEUE_POINTER_WIDTH-1:0] head;
@@ -161,6 +164,8 @@ module itp_retire
   logic write_force;
 
   logic [NUM_TABLES-1:0] head_pending;
+  logic [NUM_TABLES-1:0] head_banks;
+  logic [QUEUE_POINTER_WIDTH-1:0] next_head;
   queue_address_t head_address;
   queue_data_t head_data;
   logic [WORD_WIDTH-1:0] provider_word;
@@ -168,8 +173,7 @@ module itp_retire
   logic [NUM_TABLES-1:0] write_grant;
   logic pop;
 
-  // entries outside the queue keep no pending bit
-  assign head_pending = queue_pending[head];
+  assign next_head = head + 1'b1;
   assign head_address = queue_address[head];
   assign head_data = queue_data[head];
   assign write_force = write_wait[WAIT_WIDTH-1];
@@ -193,16 +197,19 @@ module itp_retire
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_pending <= '0;
+      queue_tables <= '0;
+      queue_banks <= '0;
+      head_pending <= '0;
+      head_banks <= '0;
       queue_address <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       write_wait <= '0;
     end else begin
-      queue_pending[head] <= head_pending & ~write_grant;
       if (update_valid) begin
-        queue_pending[tail] <= update_tables;
+        queue_tables[tail] <= update_tables;
+        queue_banks[tail] <= update_banks;
         queue_address[tail] <= '{
           provider: provider,
           provider_index: provider_index,
@@ -211,8 +218,19 @@ module itp_retire
         tail <= tail + 1'b1;
       end
 
+      // the next head's tables and banks are loaded ahead so that arbitration starts from flops
+      if (pop && count != QUEUE_COUNT_WIDTH'(1)) begin
+        head_pending <= queue_tables[next_head];
+        head_banks <= queue_banks[next_head];
+      end else if (update_valid && (pop || count == '0)) begin
+        head_pending <= update_tables;
+        head_banks <= update_banks;
+      end else begin
+        head_pending <= head_pending & ~write_grant;
+      end
+
       if (pop) begin
-        head <= head + 1'b1;
+        head <= next_head;
       end
       count <= count + QUEUE_COUNT_WIDTH'(update_valid) - QUEUE_COUNT_WIDTH'(pop);
 
@@ -254,7 +272,7 @@ module itp_retire
   logic [INDEX_WIDTH-1:0] debug_read_index;
   logic [WAIT_WIDTH-1:0] debug_wait;
   logic debug_force;
-  logic debug_capture;
+  logic [NUM_TABLES-1:0][1:0] capture_select;
   logic [NUM_TABLES-1:0] debug_grant;
   logic [WORD_WIDTH-1:0] captured_word;
 
@@ -270,7 +288,7 @@ module itp_retire
       debug_tables <= '0;
       debug_read_index <= '0;
       debug_wait <= '0;
-      debug_capture <= 1'b0;
+      capture_select <= '0;
       debug_done <= 1'b0;
       debug_error <= 1'b0;
     end else begin
@@ -287,8 +305,11 @@ module itp_retire
         debug_wait <= debug_wait + 1'b1;
       end
 
-      debug_capture <= debug_grant != '0;
-      debug_done <= debug_capture || (debug_request && !table_read);
+      for (int k = 0; k < NUM_TABLES; k++) begin
+        capture_select[k][0] <= debug_grant[k] && !debug_read_index[BANK_BIT];
+        capture_select[k][1] <= debug_grant[k] && debug_read_index[BANK_BIT];
+      end
+      debug_done <= capture_select != '0 || (debug_request && !table_read);
       debug_error <= debug_request && !table_read && !region_read;
     end
   end
@@ -297,7 +318,7 @@ module itp_retire
   always_comb begin
     for (int k = 0; k < NUM_TABLES; k++) begin
       logic is_provider;
-      logic [INDEX_WIDTH-1:0] write_index;
+      logic [ROW_WIDTH-1:0] write_row;
       logic write_wanted;
       logic write_forced;
       logic debug_wanted;
@@ -306,12 +327,12 @@ module itp_retire
       logic debug_bank_idle;
 
       is_provider = head_address.provider == PROVIDER_WIDTH'(k);
-      write_index = is_provider ? head_address.provider_index : head_address.allocate_index;
+      write_row = is_provider ? head_address.provider_index[ROW_WIDTH-1:0] : head_address.allocate_index[ROW_WIDTH-1:0];
       write_wanted = head_pending[k];
       write_forced = write_wanted && write_force;
       debug_wanted = debug_waiting && debug_tables[k];
       debug_forced = debug_wanted && debug_force && !write_forced;
-      write_bank_idle = !lookup_valid || lookup_bank[k] != write_index[BANK_BIT];
+      write_bank_idle = !lookup_valid || lookup_bank[k] != head_banks[k];
       debug_bank_idle = !lookup_valid || lookup_bank[k] != debug_read_index[BANK_BIT];
 
       write_grant[k] = write_forced || (write_wanted && write_bank_idle && !(debug_wanted && debug_force));
@@ -319,27 +340,29 @@ module itp_retire
 
       access_valid[k] = write_grant[k] || debug_grant[k];
       access_write[k] = write_grant[k];
-      access_bank[k] = write_grant[k] ? write_index[BANK_BIT] : debug_read_index[BANK_BIT];
-      access_row[k] = write_grant[k] ? write_index[ROW_WIDTH-1:0] : debug_read_index[ROW_WIDTH-1:0];
+      access_bank[k] = write_grant[k] ? head_banks[k] : debug_read_index[BANK_BIT];
+      access_row[k] = write_grant[k] ? write_row : debug_read_index[ROW_WIDTH-1:0];
       access_data[k] = is_provider ? provider_word : allocate_word;
 
-      // only a forced access can meet the lookup on its bank
-      lookup_taken[k] = access_valid[k] && lookup_valid && lookup_bank[k] == access_bank[k];
+      // only a forced access can meet the lookup on its bank, and this form keeps lookup_valid three gates from the output
+      lookup_taken[k] = lookup_valid && ((write_forced && !write_bank_idle) || (debug_forced && !debug_bank_idle));
     end
   end
 
-  // debug read data
+  // debug read data, selected by one-hot flags to keep the index bit's fan-out low
   always_comb begin
     captured_word = '0;
     for (int k = 0; k < NUM_TABLES; k++) begin
-      if (debug_tables[k]) begin
-        captured_word = read_word[k][debug_read_index[BANK_BIT]];
+      for (int b = 0; b < 2; b++) begin
+        if (capture_select[k][b]) begin
+          captured_word = captured_word | read_word[k][b];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (debug_capture) begin
+    if (capture_select != '0) begin
       debug_data <= captured_word;
     end else if (debug_request) begin
       debug_data <= WORD_WIDTH'(region_debug_upper);
