@@ -227,31 +227,38 @@ report pin_sides [expr {$pins > 0 && ![llength $misplaced]}] \
 # scan chains
 # A chain runs from scan_in[k] through scan flops (SI in, QN out), lockup latches (D in, Q out) and
 # any buffers or inverters that repair added, to scan_out[k].
-proc onward {net} {
+proc scan_steps {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      lappend found [list flop $inst [[$inst findITerm QN] getNet]]
-    } elseif {[string match DLL* $master] && $pin eq "D"} {
-      lappend found [list latch $inst [[$inst findITerm Q] getNet]]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [list buffer $inst [$output getNet]]
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+          lappend found [list flop [[$inst findITerm QN] getNet]]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          lappend found [list latch [[$inst findITerm Q] getNet]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [list [$bterm getName] NULL]
         }
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend found [list port [$bterm getName] NULL]
-    }
+    set nets $further
   }
   return $found
 }
@@ -262,34 +269,24 @@ proc trace_chain {start} {
   set visited {}
   while {$net ne "NULL"} {
     if {[dict exists $visited [$net getName]]} {
-      return [list $flops "a loop at [$net getName]"]
+      return [list $flops "loops at [$net getName]"]
     }
     dict set visited [$net getName] 1
-    set steps [onward $net]
-    set chosen {}
-    # a scan step wins over a buffer on a net that also feeds functional logic
-    foreach kind {flop latch port buffer} {
-      foreach step $steps {
-        if {[lindex $step 0] eq $kind} {
-          set chosen $step
-          break
-        }
-      }
-      if {$chosen ne ""} {
-        break
-      }
+    set steps [scan_steps $net]
+    if {[llength $steps] == 0} {
+      return [list $flops "is broken after $flops flops at [$net getName]"]
     }
-    if {$chosen eq ""} {
-      return [list $flops "broken after $flops flops at [$net getName]"]
+    if {[llength $steps] > 1} {
+      return [list $flops "forks after $flops flops at [$net getName]"]
     }
-    lassign $chosen kind object net
+    lassign [lindex $steps 0] kind net
     if {$kind eq "flop"} {
       incr flops
-    } elseif {$kind eq "port"} {
-      return [list $flops $object]
+    } elseif {$kind ne "latch"} {
+      return [list $flops $kind]
     }
   }
-  return [list $flops "an unconnected output after $flops flops"]
+  return [list $flops "ends on an unconnected output after $flops flops"]
 }
 
 set scan_flops 0
@@ -307,8 +304,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lassign [trace_chain "scan_in\[$chain\]"] flops end
   lappend lengths $flops
-  if {$end ne "scan_out\[$chain\]"} {
+  if {[string match scan_out* $end] && $end ne "scan_out\[$chain\]"} {
     lappend problems "chain $chain ends at $end"
+  } elseif {![string match scan_out* $end]} {
+    lappend problems "chain $chain $end"
   }
 }
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
