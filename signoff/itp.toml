@@ -29,6 +29,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and the chains are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and hclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite sequential and non-sequential transfers are handled alike, so only htrans[1] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["resolve_target[8]", "resolve_target[9]", "resolve_target[1*]", "resolve_target[2*]", "resolve_target[3*]", "resolve_target[4*]"]
+reason = "a repair applies the correct target to the path history, which takes only target bits [7:2]"
+
+[[allow]]
+what = "unread_input"
+names = ["retire_kind[1]"]
+reason = "kinds 0 and 2 train and kinds 1 and 3 only free a slot, so bit 0 alone decides"
+
+[[allow]]
+what = "unread_input"
+names = ["retire_meta[25]", "retire_meta[52]", "retire_meta[79]", "retire_meta[106]", "retire_meta[133]", "retire_meta[160]"]
+reason = "training takes the provider field and each table's useful bit, never the per-table hit bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
