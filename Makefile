@@ -1,0 +1,66 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+CPUS ?= 0-$(shell expr $(THREADS) - 1)
+
+TECH_DIR = build/tech
+BUILD_DIR = build/itp
+SDC_FUNC = constraints/itp_func.sdc
+SDC_SHIFT = constraints/itp_shift.sdc
+MACROS = fakeram_256x64 fakeram7_128x64
+SYNTH_PERIOD_NS = 1.25
+
+# the RTL list that design.json names, else every file with the package first
+RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/itp_pkg.sv $(filter-out rtl/itp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+export FLOW_HOME PLATFORM_DIR THREADS TECH_DIR BUILD_DIR SDC_FUNC SDC_SHIFT
+export FLOW_DIR = flow
+
+STAGE = flow/stage.sh
+PIN = taskset -c $(CPUS)
+OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
+COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
+
+.PHONY: all tech synth floorplan global_place place ci-flow clean-itp
+all: place
+
+tech:
+	@mkdir -p $(TECH_DIR)
+	@$(STAGE) tech $(TECH_DIR)/tech.tcl "$(MACROS)" flow/technology.tcl flow/stage.sh \
+	  $(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) \
+	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) -- \
+	  env MACROS="$(MACROS)" $(OPENROAD) flow/technology.tcl
+
+synth: tech
+	@mkdir -p $(BUILD_DIR)
+	@$(STAGE) synth $(BUILD_DIR)/synth.v "$(SYNTH_PERIOD_NS) $(RTL_FILES)" \
+	  flow/synthesis.tcl $(TECH_DIR)/tech.tcl $(RTL_FILES) -- \
+	  env RTL_FILES="$(RTL_FILES)" SYNTH_PERIOD_NS=$(SYNTH_PERIOD_NS) $(PIN) yosys -c flow/synthesis.tcl
+	@tail -n 4 $(BUILD_DIR)/synth_stat.txt
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD_DIR)/floorplan.odb "" flow/floorplan.tcl flow/pins.tcl \
+	  flow/power_grid.tcl flow/checks.tcl $(COMMON) $(BUILD_DIR)/synth.v -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+global_place: floorplan
+	@$(STAGE) global_place $(BUILD_DIR)/global_place.odb "" flow/global_place.tcl flow/pins.tcl \
+	  flow/scan.tcl flow/checks.tcl $(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/floorplan.odb -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	@$(STAGE) place $(BUILD_DIR)/placed.odb "" flow/placement.tcl flow/reports.tcl flow/checks.tcl \
+	  $(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/global_place.odb -- \
+	  $(OPENROAD) flow/placement.tcl
+	@cat $(BUILD_DIR)/reports/place.txt
+
+# CI: through global placement, then the constraint and legality findings of that run
+ci-flow: global_place
+	@flow/ci_checks.sh $(BUILD_DIR)
+
+clean-itp:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,51 @@
+source $::env(TECH_DIR)/tech.tcl
+set_thread_count $::env(THREADS)
+set ::build $::env(BUILD_DIR)
+file mkdir $::build/reports
+
+# the kit's Liberty has timing groups on some output pins
+suppress_message STA 1212
+
+proc load_liberty {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::tech(libs,$corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::tech(libs,$corners) {
+      read_liberty $lib
+    }
+  }
+}
+
+# after the design is linked; patterns for views that are not read match nothing
+proc apply_dont_use {} {
+  foreach pattern $::tech(dont_use) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc load_checkpoint {name {corners slow}} {
+  read_db $::build/$name.odb
+  load_liberty $corners
+  apply_dont_use
+  source $::env(TECH_DIR)/rc.tcl
+}
+
+proc is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db] getDbuPerMicron])}]
+}

@@ -1,0 +1,173 @@
+# scan by odb: swap before global placement, stitch by location after it
+
+# the launching clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::tech(scan_swap) $master]} continue
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $::tech(scan_swap) $master]] $name]
+    foreach {pin net} $connections {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+# a register fed straight from a register of the other clock
+proc is_synchroniser_first_stage {inst domains} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set die [$block getDieArea]
+
+  # scan flops by clock, each in a serpentine over strips that run north and south
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set domains $inst [clock_port [$inst findITerm CLK]]
+    }
+  }
+  set strips [expr {2 * $chains}]
+  set strip_width [expr {double([$die dx]) / $strips}]
+  set order {}
+  foreach clock [lsort -unique [dict values $domains]] {
+    set keyed {}
+    dict for {inst domain} $domains {
+      if {$domain ne $clock} continue
+      lassign [$inst getLocation] x y
+      set strip [expr {min($strips - 1, int($x / $strip_width))}]
+      set key [expr {$strip % 2 ? $y : -$y}]
+      lappend keyed [list $strip $key $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
+    }
+    puts "scan: [llength $keyed] flops on clock '$clock'"
+  }
+
+  # equal lengths, and no chain ends on a synchroniser's first stage
+  set total [llength $order]
+  set lockups 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set members [lrange $order $first $last]
+    for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+      if {![is_synchroniser_first_stage [lindex $members $index] $domains]} break
+    }
+    if {$index != [llength $members] - 1} {
+      set tail [lindex $members $index]
+      set members [linsert [lreplace $members $index $index] end $tail]
+    }
+
+    set previous [$block findNet "scan_in\[$chain\]"]
+    if {$previous eq "NULL"} {
+      error "scan: no port scan_in\[$chain\]"
+    }
+    set previous_inst ""
+    foreach inst $members {
+      if {$previous_inst ne "" && [dict get $domains $inst] ne [dict get $domains $previous_inst]} {
+        # the latch holds the launching flop's bit through its clock's high phase
+        set latch [odb::dbInst_create $block [$db findMaster $::tech(lockup_latch)] "scan_lockup_$lockups"]
+        set latched [odb::dbNet_create $block "scan_lockup_$lockups"]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latched
+        lassign [$previous_inst getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        set previous $latched
+        incr lockups
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_${chain}_[llength $members]_[$inst getId]"]
+        [$inst findITerm QN] connect $previous
+      }
+      set previous_inst $inst
+    }
+
+    # the scan output loses its tie and is driven from the chain's last flop through a buffer
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$driver getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $::tech(port_buffer)] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [$previous_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: chain $chain has [llength $members] flops"
+  }
+  puts "scan: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
+}
