@@ -228,6 +228,8 @@ module itp
   logic [STACK_POINTER_WIDTH-1:0] restore_stack_pointer;
   logic [STACK_POINTER_WIDTH-1:0] restore_entry_index;
   logic [ADDRESS_WIDTH-1:0] restore_entry;
+  logic restore_push;
+  logic [ADDRESS_WIDTH-1:0] restore_pc;
   logic [NUM_THREADS-1:0][HISTORY_WIDTH-1:0] history;
   logic [NUM_THREADS-1:0][NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] index_fold;
   logic [NUM_THREADS-1:0][NUM_TAGGED_TABLES-1:0][TAG_WIDTH-1:0] tag_fold;
@@ -257,6 +259,8 @@ module itp
       .restore_stack_pointer(restore_stack_pointer),
       .restore_entry_index(restore_entry_index),
       .restore_entry(restore_entry),
+      .restore_push(restore_push),
+      .restore_pc(restore_pc),
       .history(history[t]),
       .index_fold(index_fold[t]),
       .tag_fold(tag_fold[t]),
@@ -459,7 +463,9 @@ module itp
     .restore_history(restore_history),
     .restore_stack_pointer(restore_stack_pointer),
     .restore_entry_index(restore_entry_index),
-    .restore_entry(restore_entry)
+    .restore_entry(restore_entry),
+    .restore_push(restore_push),
+    .restore_pc(restore_pc)
   );
 
   // retire, training writes, table clear and debug reads

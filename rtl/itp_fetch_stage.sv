@@ -113,9 +113,7 @@ module itp_fetch_stage
     logic retire_here;
     logic retire_frees;
     logic [1:0] stage_return;
-    logic [2:0] returned;
     logic [SLOT_COUNT_WIDTH-1:0] count_base;
-    logic credit_available;
     logic slot_available;
     logic [SLOT_WIDTH-1:0] next;
     logic [SLOT_WIDTH-1:0] oldest;
@@ -131,6 +129,13 @@ module itp_fetch_stage
     assign count_base = rewind_here ? keep_count : in_use;
     assign retire_frees = retire_here && count_base != '0;
 
+    // the retire input arrives late, so it only selects between two counts built from registers
+    (* keep *) logic [SLOT_COUNT_WIDTH-1:0] count_after_accept;
+    (* keep *) logic [SLOT_COUNT_WIDTH-1:0] count_after_retire;
+
+    assign count_after_accept = count_base + SLOT_COUNT_WIDTH'(accept_here);
+    assign count_after_retire = count_after_accept - SLOT_COUNT_WIDTH'(1);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         next <= '0;
@@ -143,32 +148,41 @@ module itp_fetch_stage
           next <= next + SLOT_WIDTH'(1);
         if (retire_frees)
           oldest <= oldest + SLOT_WIDTH'(1);
-        in_use <= count_base + SLOT_COUNT_WIDTH'(accept_here) - SLOT_COUNT_WIDTH'(retire_frees);
+        in_use <= retire_frees ? count_after_retire : count_after_accept;
       end
     end
 
-    // credits
+    // credits and ready
+    // The transfer return follows pred_ready late in the cycle, so credits and ready are built for
+    // both of its values and the return only selects.
+    logic [2:0] early_return;
+    logic output_here;
+    (* keep *) logic [1:0][1:0] credits_choice;
+    (* keep *) logic [1:0] ready_choice;
+
     assign stage_return = 2'(a_discard && stage_a_thread == 1'(t))
                         + 2'(b_discard && stage_b_thread == 1'(t))
                         + 2'(c_discard && stage_c_thread == 1'(t));
-    assign returned = 3'(stage_return) + 3'(queue_return[t]) + 3'(output_return && output_thread == 1'(t));
-
-    always_ff @(posedge clk) begin
-      if (reset)
-        credits <= 2'(CREDITS);
-      else
-        credits <= 2'(3'(credits) + returned - 3'(accept_here));
-    end
-
-    // ready for the next cycle, from the state after this edge
-    assign credit_available = credits != '0 || returned != '0;
+    assign early_return = 3'(stage_return) + 3'(queue_return[t]);
+    assign output_here = output_thread == 1'(t);
     assign slot_available = count_base < SLOT_COUNT_WIDTH'(MAX_SLOTS_IN_USE) || retire_frees;
 
+    for (genvar r = 0; r < 2; r++) begin : return_case
+      logic [2:0] returned;
+
+      assign returned = early_return + 3'(r == 1 && output_here);
+      assign credits_choice[r] = 2'(3'(credits) + returned - 3'(accept_here));
+      assign ready_choice[r] = tables_ready && !accept_here && (credits != '0 || returned != '0) && slot_available && !resolve_accept && !repair_hold[t];
+    end
+
     always_ff @(posedge clk) begin
-      if (reset)
+      if (reset) begin
+        credits <= 2'(CREDITS);
         ready <= 1'b0;
-      else
-        ready <= tables_ready && !accept_here && credit_available && slot_available && !resolve_accept && !repair_hold[t];
+      end else begin
+        credits <= credits_choice[output_return];
+        ready <= ready_choice[output_return];
+      end
     end
 
     assign next_slot[t] = next;

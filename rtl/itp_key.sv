@@ -26,6 +26,8 @@ module itp_key
   input  logic [STACK_POINTER_WIDTH-1:0] restore_stack_pointer,
   input  logic [STACK_POINTER_WIDTH-1:0] restore_entry_index,
   input  logic [ADDRESS_WIDTH-1:0] restore_entry,
+  input  logic restore_push,
+  input  logic [ADDRESS_WIDTH-1:0] restore_pc,
 
   output logic [HISTORY_WIDTH-1:0] history,
   output logic [NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] index_fold,
@@ -71,13 +73,43 @@ module itp_key
 
   assign write_index = restore_here ? restore_entry_index : stack_pointer + ONE;
 
+  // return address
+  // The carry is built from kept four-bit group terms. Left to itself, synthesis shares one long
+  // chain of OR gates across all 46 bits, about 1.1 ns at the slow corner.
+  localparam int CARRY_GROUPS = (ADDRESS_WIDTH + 3) / 4;
+
+  logic [ADDRESS_WIDTH-1:0] push_pc;
+  (* keep *) logic [CARRY_GROUPS-2:0] group_ones;
+  logic [CARRY_GROUPS-1:0] group_carry;
+  logic [ADDRESS_WIDTH-1:0] return_address;
+
+  assign push_pc = restore_here ? restore_pc : lookup_pc;
+
+  for (genvar g = 0; g < CARRY_GROUPS - 1; g++) begin : carry_group
+    assign group_ones[g] = &push_pc[4*g +: 4];
+  end
+
+  assign group_carry[0] = 1'b1;
+
+  for (genvar g = 1; g < CARRY_GROUPS; g++) begin : carry_in
+    assign group_carry[g] = &group_ones[g-1:0];
+  end
+
+  for (genvar i = 0; i < ADDRESS_WIDTH; i++) begin : return_bit
+    if (i % 4 == 0) begin : group_start
+      assign return_address[i] = push_pc[i] ^ group_carry[i/4];
+    end else begin : group_rest
+      assign return_address[i] = push_pc[i] ^ (group_carry[i/4] && &push_pc[i-1:4*(i/4)]);
+    end
+  end
+
   always_comb begin
     if (reset)
       write_address = '0;
-    else if (restore_here)
+    else if (restore_here && !restore_push)
       write_address = restore_entry;
     else
-      write_address = lookup_pc + ADDRESS_WIDTH'(1);
+      write_address = return_address;
   end
 
   // every entry shares the write bus and loads only on its own gated clock, reset included

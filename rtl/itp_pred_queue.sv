@@ -48,16 +48,15 @@ module itp_pred_queue
   logic [ENTRIES-1:0][META_WIDTH-1:0] entry_meta;
   logic any_live;
   logic output_discard;
-  logic output_free;
-  logic output_load;
-  logic store;
+  logic output_held;
+  logic [ENTRIES-1:0] entry_store;
 
   // output register state
   logic [SLOT_WIDTH-1:0] output_distance;
 
   assign output_distance = pred_ckpt - discard_first;
   assign output_discard = pred_valid && discard_valid && pred_thread == discard_thread && output_distance < discard_count;
-  assign output_free = !pred_valid || pred_ready || output_discard;
+  assign output_held = pred_valid && !output_discard;
   assign output_return = pred_valid && (pred_ready || output_discard);
 
   // entries
@@ -73,7 +72,7 @@ module itp_pred_queue
 
     itp_clock_gate u_gate (
       .clk(clk),
-      .enable(store && free_select[e]),
+      .enable(entry_store[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -94,13 +93,15 @@ module itp_pred_queue
     assign entry_target[e] = target;
     assign entry_meta[e] = meta;
 
-    // bit j is set when this entry is older than entry j
+    // Bit j is set when this entry is older than entry j. The rows change for every arriving item,
+    // also one that goes straight to the output, because the entry it leaves empty gets its row
+    // again when it is next written.
     always_ff @(posedge clk) begin
       if (reset)
         older <= '0;
-      else if (store && free_select[e])
+      else if (write_valid && free_select[e])
         older <= '0;
-      else if (store)
+      else if (write_valid)
         older <= older | free_select;
     end
 
@@ -112,9 +113,28 @@ module itp_pred_queue
   assign any_live = live != '0;
   assign free_select = ~entry_valid & (entry_valid + ENTRIES'(1));
 
-  // an item from stage C goes straight to the output register when nothing older waits
-  assign output_load = output_free && (any_live || write_valid);
-  assign store = write_valid && !(output_free && !any_live);
+  // control for either value of pred_ready
+  // pred_ready arrives late, so every term that depends on it is built twice from registers and
+  // the input only selects. An item from stage C goes straight to the output register when no
+  // older item waits.
+  (* keep *) logic [1:0][ENTRIES-1:0] valid_choice;
+  (* keep *) logic [1:0][ENTRIES-1:0] store_choice;
+  (* keep *) logic [1:0] load_choice;
+  (* keep *) logic [1:0] pred_valid_choice;
+
+  for (genvar r = 0; r < 2; r++) begin : ready_case
+    logic output_free;
+    logic store;
+
+    assign output_free = r == 1 || !output_held;
+    assign store = write_valid && !(output_free && !any_live);
+    assign store_choice[r] = free_select & {ENTRIES{store}};
+    assign valid_choice[r] = (entry_valid & ~entry_discard & ~(oldest & {ENTRIES{output_free}})) | store_choice[r];
+    assign load_choice[r] = output_free && (any_live || write_valid);
+    assign pred_valid_choice[r] = output_free ? any_live || write_valid : pred_valid;
+  end
+
+  assign entry_store = store_choice[pred_ready];
 
   // next output
   logic candidate_thread;
@@ -151,7 +171,7 @@ module itp_pred_queue
     if (reset)
       entry_valid <= '0;
     else
-      entry_valid <= (entry_valid & ~entry_discard & ~(oldest & {ENTRIES{output_free}})) | (free_select & {ENTRIES{store}});
+      entry_valid <= valid_choice[pred_ready];
   end
 
   // output register
@@ -160,13 +180,13 @@ module itp_pred_queue
   always_ff @(posedge clk) begin
     if (reset)
       pred_valid <= 1'b0;
-    else if (output_free)
-      pred_valid <= any_live || write_valid;
+    else
+      pred_valid <= pred_valid_choice[pred_ready];
   end
 
   itp_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_load || reset),
+    .enable(load_choice[pred_ready] || reset),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

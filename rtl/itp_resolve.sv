@@ -40,7 +40,9 @@ module itp_resolve
   output logic [HISTORY_WIDTH-1:0] restore_history,
   output logic [STACK_POINTER_WIDTH-1:0] restore_stack_pointer,
   output logic [STACK_POINTER_WIDTH-1:0] restore_entry_index,
-  output logic [ADDRESS_WIDTH-1:0] restore_entry
+  output logic [ADDRESS_WIDTH-1:0] restore_entry,
+  output logic restore_push,
+  output logic [ADDRESS_WIDTH-1:0] restore_pc
 );
 
   localparam logic [STACK_POINTER_WIDTH-1:0] ONE = 1;
@@ -144,7 +146,9 @@ module itp_resolve
   assign restore_valid = repair_restore;
   assign restore_thread = repair_thread;
   assign restore_entry_index = checkpoint_stack_pointer + ONE;
-  assign restore_entry = push ? repair_pc + ADDRESS_WIDTH'(1) : checkpoint_entry;
+  assign restore_entry = checkpoint_entry;
+  assign restore_push = push;
+  assign restore_pc = repair_pc;
   assign restore_history = repair_flush ? checkpoint_history : {checkpoint_history[HISTORY_WIDTH-4:0], 3'b000} ^ {{(HISTORY_WIDTH-6){1'b0}}, repair_pc[5:0] ^ repair_target_low};
 
 endmodule
