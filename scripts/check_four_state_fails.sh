@@ -3,6 +3,7 @@
 # the check fails on the broken copy and names resolve_ready.
 set -u
 out=${OUT:-build/checks/four_state_case}
+mkdir -p "$out"
 bash tests/cases/drop_ready_reset.sh "$out/rtl" || exit 1
 RTL_DIR=$out/rtl OUT=$out bash scripts/check_four_state.sh > "$out/check.log" 2>&1
 code=$?
