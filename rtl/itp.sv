@@ -430,7 +430,8 @@ module itp
     .queue_return(queue_return)
   );
 
-  // resolve and repair; only the low six target bits enter the repaired history
+  // resolve and repair
+  // the repaired history takes only the low six target bits, so resolve_target[47:8] stays unread
   itp_resolve u_resolve (
     .clk(clk),
     .reset(reset),

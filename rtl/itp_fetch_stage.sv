@@ -153,8 +153,8 @@ module itp_fetch_stage
     end
 
     // credits and ready
-    // The transfer return follows pred_ready late in the cycle, so credits and ready are built for
-    // both of its values and the return only selects.
+    // the transfer return follows pred_ready late in the cycle, so credits and ready are built for
+    // both of its values and the return only selects
     logic [2:0] early_return;
     logic output_here;
     (* keep *) logic [1:0][1:0] credits_choice;

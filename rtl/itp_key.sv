@@ -74,8 +74,8 @@ module itp_key
   assign write_index = restore_here ? restore_entry_index : stack_pointer + ONE;
 
   // return address
-  // The carry is built from kept four-bit group terms. Left to itself, synthesis shares one long
-  // chain of OR gates across all 46 bits, about 1.1 ns at the slow corner.
+  // the carry is built from kept four-bit group terms, because synthesis otherwise shares one chain
+  // of OR gates over all 46 bits (about 1.1 ns at the slow corner)
   localparam int CARRY_GROUPS = (ADDRESS_WIDTH + 3) / 4;
 
   logic [ADDRESS_WIDTH-1:0] push_pc;
@@ -112,7 +112,7 @@ module itp_key
       write_address = return_address;
   end
 
-  // every entry shares the write bus and loads only on its own gated clock, reset included
+  // each entry takes the shared write bus on its own gated clock, which also runs in reset
   for (genvar e = 0; e < STACK_DEPTH; e++) begin : stack_entry
     logic write;
     logic entry_clk;
@@ -135,8 +135,8 @@ module itp_key
   end
 
   // registered stack reads
-  // The four entries from sp - 2 to sp + 1 lie in two neighbouring groups of four, so two group
-  // reads and one lane shift replace four full 32-way reads, at about half the multiplexers.
+  // the entries from sp - 2 to sp + 1 always lie in two neighbouring groups of four, so two group
+  // reads and a lane shift replace four 32-way reads at about half the multiplexers
   localparam int GROUPS = STACK_DEPTH / 4;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
 
@@ -182,7 +182,6 @@ module itp_key
   logic [NUM_TAGGED_TABLES-1:0][INDEX_WIDTH-1:0] restore_index_fold;
   logic [NUM_TAGGED_TABLES-1:0][TAG_WIDTH-1:0] restore_tag_fold;
 
-  // the pc bits are early and join the shifted history, the target bits from cycle B join last
   assign early_history = {history[HISTORY_WIDTH-4:0], 3'b000} ^ {{(HISTORY_WIDTH-UPDATE_WIDTH){1'b0}}, update_pc};
   assign lookup_history = early_history ^ {{(HISTORY_WIDTH-UPDATE_WIDTH){1'b0}}, update_target};
 
@@ -190,7 +189,7 @@ module itp_key
     localparam int LENGTH = history_length(i + 1);
     localparam int UPDATE_LENGTH = LENGTH < UPDATE_WIDTH ? LENGTH : UPDATE_WIDTH;
 
-    // Synthesis keeps these nets so that the late target bits pass one XOR, not the whole tree.
+    // these nets are kept so that the late target bits pass one XOR and not the whole tree
     (* keep *) logic [INDEX_WIDTH-1:0] early_index;
     (* keep *) logic [TAG_WIDTH-1:0] early_tag;
     logic [INDEX_WIDTH-1:0] update_index;

@@ -33,7 +33,8 @@ module itp_pred_queue
   output logic [NUM_THREADS-1:0][1:0] queue_return
 );
 
-  // the output register holds the oldest item, so the entries behind it need one place fewer than the credits
+  // the output register holds the oldest item, so the entries behind it need one place fewer
+  // than the credits of both threads
   localparam int ENTRIES = NUM_THREADS * CREDITS - 1;
 
   logic [ENTRIES-1:0] entry_valid;
@@ -93,8 +94,8 @@ module itp_pred_queue
     assign entry_target[e] = target;
     assign entry_meta[e] = meta;
 
-    // Bit j is set when this entry is older than entry j. The rows change for every arriving item,
-    // also one that goes straight to the output, because the entry it leaves empty gets its row
+    // bit j is set when this entry is older than entry j. The rows change for every arriving
+    // item, also one that goes straight to the output, because the entry left empty gets its row
     // again when it is next written.
     always_ff @(posedge clk) begin
       if (reset)
