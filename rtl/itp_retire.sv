@@ -247,7 +247,7 @@ module itp_retire
       queue_data[tail] <= '{
         provider_tag: provider_tag,
         provider_confidence: provider_confidence,
-        provider_useful: !update_mispredict,
+        provider_useful: !update_mispredict && provider != '0,
         allocate_tag: allocate_tag,
         region: region_train_pointer,
         offset: update_target[OFFSET_WIDTH-1:0]
