@@ -1,4 +1,4 @@
-# Values are in ps and fF, the units of the ASAP7 Liberty files that every session reads first.
+# values are in ps and fF, the units of the ASAP7 Liberty files that every session reads first.
 
 # clocks
 create_clock -name clk -period 1250 [get_ports clk]
@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they take a wider derate at every corner.
+# the SRAM macros have a typical view only, so they take a wider derate at every corner.
 set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
 if {[llength $sram_cells]} {
     set_timing_derate -early -cell_delay 0.90 $sram_cells
@@ -27,7 +27,7 @@ if {[llength $sram_cells]} {
 }
 
 # test mode
-# Scan shift is timed in its own mode, so the enable is held off here. Chain paths through the scan muxes then stay out of the functional timing.
+# scan shift is timed in its own mode, so the enable is held off here. Chain paths through the scan muxes then stay out of the functional timing.
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -68,7 +68,7 @@ set_output_delay {*}$outside -max 560 [get_ports retire_ready]
 set_output_delay {*}$outside -min 0 [get_ports retire_ready]
 
 # clk: scan ports
-# The chains are idle in this mode, but the ports keep the tightest core budget so that no path from or to them goes untimed.
+# the chains are idle in this mode, but the ports keep the tightest core budget so that no path from or to them goes untimed.
 set_input_delay {*}$outside -max 680 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 560 [get_ports scan_out*]
@@ -89,7 +89,7 @@ set_output_delay {*}$outside -max 1250 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # clk and hclk crossings
-# The clocks are asynchronous. Every crossing is bounded to one core period without clock latency, and its hold check is cut, because the receiving side never samples the launching edge's data in the same cycle.
+# the clocks are asynchronous, so every crossing is bounded to one core period without clock latency and its hold check is cut. A synchroniser or a handshake, not the clock edges, decides when the data is taken.
 set core_first_stages [get_pins {u_config_sync.u_config_request_sync.first_stage*/D u_config_sync.u_debug_request_sync.first_stage*/D}]
 set fabric_first_stages [get_pins {u_config_sync.u_config_acknowledge_sync.first_stage*/D u_config_sync.u_debug_acknowledge_sync.first_stage*/D u_config_sync.u_core_ready_sync.first_stage*/D}]
 set fabric_hold_registers [get_cells {u_config_sync.control_hold* u_config_sync.table_enable_hold* u_config_sync.seed_hold* u_config_sync.debug_hold*}]

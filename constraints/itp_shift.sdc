@@ -1,7 +1,7 @@
-# Values are in ps and fF, the units of the ASAP7 Liberty files that every session reads first.
+# values are in ps and fF, the units of the ASAP7 Liberty files that every session reads first.
 
 # shift clock
-# The tester drives clk and hclk from one 100 MHz source in phase, so one clock covers both ports and the chains cross between the domains as ordinary synchronous paths.
+# the tester drives clk and hclk from one 100 MHz source in phase, so one clock covers both ports and the chains cross between the domains as ordinary synchronous paths.
 create_clock -name shift_clk -period 10000 [get_ports {clk hclk}]
 set_clock_uncertainty -setup 75 [get_clocks shift_clk]
 set_clock_uncertainty -hold 10 [get_clocks shift_clk]
@@ -16,7 +16,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they take a wider derate at every corner.
+# the SRAM macros have a typical view only, so they take a wider derate at every corner.
 set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
 if {[llength $sram_cells]} {
     set_timing_derate -early -cell_delay 0.90 $sram_cells
@@ -24,9 +24,9 @@ if {[llength $sram_cells]} {
 }
 
 # test mode
-# The tester holds scan enable high for the whole shift, so every flop takes its scan input.
+# the tester holds scan enable high for the whole shift, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Both resets are held inactive during shift, because a reset would clear the chains under the tester.
+# both resets are held inactive during shift, because a reset would clear the chains under the tester.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports hresetn]
 
@@ -46,7 +46,7 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional ports
-# The core and fabric ports stay at the tester's budget too, so that their paths into the flops and macros are timed at the shift clock.
+# the core and fabric ports stay at the tester's budget too, so that their paths into the flops and macros are timed at the shift clock.
 set functional_inputs [get_ports {fetch_valid fetch_thread fetch_kind* fetch_pc* pred_ready resolve_valid resolve_thread resolve_flush resolve_kind* resolve_ckpt* resolve_pc* resolve_target* retire_valid retire_thread retire_kind* retire_mispredict retire_target* retire_meta* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}$outside -max 4000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs

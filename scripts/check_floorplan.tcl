@@ -1,4 +1,4 @@
-# usage: DATABASE=... SETTINGS=... SYNTH_STAT=... openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: DATABASE=... SETTINGS=... SYNTH_STAT=... Openroad -exit -no_init scripts/check_floorplan.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 # utilisation at the floorplan
-# The outline is sized from the synthesised cells and the macros' LEF area, before scan, taps and repair.
+# the outline is sized from the synthesised cells and the macros' LEF area, before scan, taps and repair.
 # ABC's buffers are removed at the floorplan, so they do not count.
 set cell_area 0.0
 set stat_file [open $synth_stat]
@@ -112,8 +112,8 @@ report macro_orientation [expr {[llength $macros] > 0 && ![llength $turned]}] \
   [expr {[llength $macros] ? "[llength $macros] macros, [llength $turned] not R0 or MY[expr {[llength $turned] ? ": [some $turned]" : ""}]" : "no macro in the database"}]
 
 # keep-outs
-# A channel is the strip between two macros that face each other, or between a macro and the core edge.
-# Rows narrower than the limit get no tap, so such a channel must hold no cell.
+# a channel is the strip between two macros that face each other, or between a macro and the core edge.
+# rows narrower than the limit get no tap, so such a channel must hold no cell.
 set channels {}
 proc add_channel {x1 y1 x2 y2} {
   set width [expr {min($x2 - $x1, $y2 - $y1)}]
@@ -148,11 +148,13 @@ foreach cell $cells {
   if {![$cell isPlaced]} {
     continue
   }
+  # by its centre, since global placement may still overlap a cell with the macros
   set box [$cell getBBox]
-  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x1 y1 x2 y2
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   foreach channel $channels {
     lassign $channel u1 v1 u2 v2
-    if {min($x2, $u2) > max($x1, $u1) && min($y2, $v2) > max($y1, $v1)} {
+    if {$x > $u1 && $x < $u2 && $y > $v1 && $y < $v2} {
       lappend crowded [$cell getName]
       break
     }
@@ -225,12 +227,12 @@ report pin_sides [expr {$pins > 0 && ![llength $misplaced]}] \
   "$pins signal pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [some $misplaced]" : ""}]"
 
 # scan chains
-# A chain runs from scan_in[k] through scan flops (SI in, QN out), lockup latches (D in, Q out) and
+# a chain runs from scan_in[k] through scan flops (SI in, QN out), lockup latches (D in, Q out) and
 # any buffers or inverters that repair added, to scan_out[k].
 proc scan_steps {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

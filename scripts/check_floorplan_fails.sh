@@ -1,5 +1,5 @@
 #!/bin/bash
-# The floorplan check must catch a macro turned R180 and a top signal layer of M8. This passes only
+# the floorplan check must catch a macro turned R180 and a top signal layer of M8. This passes only
 # when the check fails on each broken copy with the matching line.
 set -u
 

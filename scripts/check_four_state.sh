@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state run in Icarus: no control output may be unknown after reset.
+# four-state run in Icarus: no control output may be unknown after reset.
 # Icarus cannot read the RTL's package (an unpacked array parameter) or its named assignment
 # patterns, so the run takes the RTL as Yosys elaborates it, before any optimisation.
 set -u

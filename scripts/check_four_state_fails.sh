@@ -1,5 +1,5 @@
 #!/bin/bash
-# The four-state check must catch a ready that comes out of reset unknown. This passes only when
+# the four-state check must catch a ready that comes out of reset unknown. This passes only when
 # the check fails on the broken copy and names resolve_ready.
 set -u
 out=${OUT:-build/checks/four_state_case}

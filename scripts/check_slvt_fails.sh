@@ -1,5 +1,5 @@
 #!/bin/bash
-# The SLVT check must fail on a copy in which every cell that can be is SLVT.
+# the SLVT check must fail on a copy in which every cell that can be is SLVT.
 set -u
 database=${DATABASE:-build/itp/final.odb}
 out=${OUT:-build/checks/slvt_case}

@@ -1,5 +1,5 @@
 # usage: DATABASE=... SETTINGS=... OUT=folder openroad -exit -no_init tests/cases/broken_floorplan.tcl
-# Writes two deliberately broken copies for the floorplan check: the database with one macro
+# writes two deliberately broken copies for the floorplan check: the database with one macro
 # turned R180, and the technology settings with M8 as the top signal layer.
 
 set out $::env(OUT)

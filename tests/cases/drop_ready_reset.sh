@@ -1,5 +1,5 @@
 #!/bin/bash
-# Deliberately broken copy of the RTL for the four-state check: resolve_ready loses its reset value,
+# deliberately broken copy of the RTL for the four-state check: resolve_ready loses its reset value,
 # so it is unknown in the first cycle after the core reset ends.
 set -eu
 copy=$1

@@ -1,5 +1,5 @@
 # usage: DATABASE=... OUT=file.odb openroad -exit -no_init tests/cases/slvt_swap.tcl
-# Deliberately broken copy for the SLVT check: every LVT cell with an SLVT twin is swapped to it.
+# deliberately broken copy for the SLVT check: every LVT cell with an SLVT twin is swapped to it.
 
 read_db $::env(DATABASE)
 set db [ord::get_db]
