@@ -283,6 +283,7 @@ package itp_model_pkg;
     meta_t presented_meta;
 
     int lookups_checked;
+    int provider_count [9];
     int lookups_dropped;
     int stale_transfers;
     int repairs;
@@ -315,6 +316,8 @@ package itp_model_pkg;
       repairs = 0;
       noop_resolves = 0;
       training_writes = 0;
+      foreach (provider_count[k])
+        provider_count[k] = 0;
       core_reset();
     endfunction
 
@@ -563,6 +566,8 @@ package itp_model_pkg;
       else
         config_seen = chosen;
       lookups_checked++;
+      if (meta_confidence(record.meta) != 0)
+        provider_count[meta_provider(record.meta)]++;
       write_checkpoint(state, record.slot);
       apply_branch(state, record.kind, record.pc, record.target);
     endfunction

@@ -123,6 +123,11 @@ module itp_tb;
   int site_visits [2][SITES];
   int site_count = 24;
   bit call_heavy = 0;
+  bit loop_mode = 0;
+  int loop_position [2];
+  int loop_length = 24;
+  int loop_site [64];
+  int loop_choice [64];
   logic [15:0] region_pool [24];
 
   // directed requests
@@ -278,11 +283,13 @@ module itp_tb;
         commit_quiet_cycle = cycle + 300;
       end
       reset_edges++;
-      if (reset_edges >= 2) begin
+      // readies fall as soon as rst_n does; the power-up reset is judged from its second edge
+      if (reset_edges >= 2 || core_resets > 1)
         model.check(fetch_ready == 2'b00 && !resolve_ready && !retire_ready,
-                    $sformatf("ready high during core reset (fetch %b resolve %b retire %b)", fetch_ready, resolve_ready, retire_ready));
+                    $sformatf("ready high in edge %0d of a core reset (fetch %b resolve %b retire %b)",
+                              reset_edges, fetch_ready, resolve_ready, retire_ready));
+      if (reset_edges >= 2)
         model.check(!pred_valid, "pred_valid high during core reset");
-      end
       return;
     end
     if (core_in_reset) begin
@@ -347,6 +354,10 @@ module itp_tb;
 
     // retire, then lookup, then resolve, as the conflict rules order them
     if (retire_valid && retire_ready) begin
+      if (fabricated_retire)
+        $display("retire of thread %0d kind %0d with %0d slots in use accepted in cycle %0d, target %012x, base index %03x",
+                 retire_thread, retire_kind, model.threads[retire_thread].in_use, cycle, retire_target,
+                 retire_meta[BASE_INDEX_LSB +: 9]);
       model.accept_retire(retire_thread, fabricated_retire ? null : retire_record, retire_kind, retire_mispredict, retire_target, retire_meta);
       retires_accepted++;
       if (retire_limit > 0)
@@ -360,6 +371,8 @@ module itp_tb;
       lookups_accepted++;
       accepted_by_thread[fetch_thread]++;
       last_accept_cycle[fetch_thread] = cycle;
+      if (loop_mode && !fetch_directed)
+        loop_position[fetch_thread] = (loop_position[fetch_thread] + 1) % loop_length;
       if (fetch_directed) begin
         void'(directed_thread.pop_front());
         void'(directed_kind.pop_front());
@@ -452,12 +465,15 @@ module itp_tb;
       fetch_truth = directed_pc[0] + 46'h100;
     end else if (fetch_percent > 0 && roll() < fetch_percent) begin
       thread = choose_thread();
-      site = $urandom_range(site_count - 1, 0);
+      site = loop_mode ? loop_site[loop_position[thread]] : $urandom_range(site_count - 1, 0);
       fetch_valid = 1;
       fetch_thread = thread[0];
       fetch_kind = site_kind[thread][site][1:0];
       fetch_pc = site_pc[thread][site];
-      fetch_truth = site_target[thread][site][site_visits[thread][site] % site_target_count[thread][site]];
+      if (loop_mode)
+        fetch_truth = site_target[thread][site][loop_choice[loop_position[thread]]];
+      else
+        fetch_truth = site_target[thread][site][site_visits[thread][site] % site_target_count[thread][site]];
       site_visits[thread][site]++;
       last_fetch_thread = thread;
     end else begin
@@ -604,6 +620,7 @@ module itp_tb;
     address_t pc;
     int kind;
     site_count = count;
+    loop_mode = 0;
     for (int t = 0; t < 2; t++)
       for (int s = 0; s < count; s++) begin
         pc = random_address();
@@ -629,6 +646,21 @@ module itp_tb;
         for (int k = 0; k < 4; k++)
           site_target[t][s][k] = {region_pool[$urandom_range(region_count - 1, 0)], 30'($urandom())};
       end
+  endfunction
+
+  // two passes through one path that differ only gap + 1 branches back, so only long histories tell them apart
+  function automatic void make_loop(int gap, int region_count);
+    make_sites(gap + 3, region_count, 1, 0);
+    loop_mode = 1;
+    loop_length = 2 * (gap + 2);
+    for (int k = 0; k < loop_length; k++) begin
+      loop_site[k] = k % (gap + 2) == gap + 1 ? gap + 2 : k % (gap + 2) == 0 ? k / (gap + 2) : 1 + k % (gap + 2);
+      loop_choice[k] = k == loop_length - 1 ? 1 : 0;
+    end
+    for (int t = 0; t < 2; t++) begin
+      loop_position[t] = 0;
+      site_target[t][gap + 2][1] = site_target[t][gap + 2][0] ^ 46'h2d;
+    end
   endfunction
 
   task automatic wait_cycles(int count);
@@ -1206,6 +1238,14 @@ module itp_tb;
     traffic(100, 100, 0, 0, 100);
     wait_cycles(1800);
 
+    // a path that only the longest history tells apart
+    // retires keep pace at this rate, so each pass trains before the next one looks up
+    make_loop(16, 8);
+    fetch_percent = 40;
+    wait_cycles(3000);
+    make_sites(24, 20, 0, 0);
+    fetch_percent = 100;
+
     // enables and seeds
     for (int v = 0; v < 9; v++) begin
       enable = v < 4 ? 9'h1ff : 9'($urandom());
@@ -1623,6 +1663,8 @@ module itp_tb;
   endtask
 
   task automatic test_debug();
+    int failed_reads;
+    bit reset_done;
     word_t previous;
     bit known;
     int keys [$];
@@ -1660,6 +1702,7 @@ module itp_tb;
 
     // core reset in each cycle of a debug read
     write_config(3'h7, 9'h1ff, 1);
+    failed_reads = 0;
     for (int offset = 0; offset < 40; offset++) begin
       quiet();
       drain();
@@ -1673,25 +1716,34 @@ module itp_tb;
       model.debug_candidates(table_number, index, cycle, cycle, list);
       expected = list[0];
       model.check(expected != 0, "debug target entry not trained");
+      reset_done = 0;
       fork
         begin
+          automatic int delay = offset;
           while (debug_state == 0)
             @(posedge clk);
-          wait_cycles(offset);
-          core_reset_pulse(2, 0.2 + 0.02 * offset);
+          wait_cycles(delay);
+          core_reset_pulse(2, 0.1 + 0.02 * delay);
+          reset_done = 1;
         end
       join_none
       previous = debug_data;
       known = debug_data_known;
       debug_read(table_number, index, error, data);
+      while (!reset_done)
+        @(posedge clk);
       if (error && known)
         model.check(data == previous, $sformatf("DEBUG_DATA changed to %016x by a debug read that failed at a core reset", data));
       model.check(error || data == expected,
                   $sformatf("core reset %0d cycles into a debug read: %016x with OK, entry %016x", offset, data, expected));
+      if (error)
+        failed_reads++;
       debug_data = data;
       debug_data_known = 1;
       wait_core_ready();
     end
+
+    $display("core reset during 40 debug reads: %0d ended with the error flag, %0d returned the entry", failed_reads, 40 - failed_reads);
 
     // reads under traffic
     traffic(100, 100, 10, 0, 100);
@@ -1759,10 +1811,15 @@ module itp_tb;
     // core reset alone in mid-traffic
     traffic(100, 100, 10, 4, 95);
     wait_cycles(500);
+    fork
+      core_reset_pulse(2, 0.63);
+    join_none
+    while (rst_n)
+      #(clk_period / 8.0);
     directed_resolve = 1;
-    core_reset_pulse(2, 0.63);
+    fabricated_retire = 1;
     wait_core_ready();
-    check_first_cycle("core reset", 3'b011);
+    check_first_cycle("core reset", 3'b111);
     ahb_clear();
     ahb_add(0, CONTROL, 0);
     ahb_add(0, TABLE_ENABLE, 0);
@@ -1852,6 +1909,10 @@ module itp_tb;
     make_sites(24, 20, 0, 0);
     wait_core_ready();
     write_config(3'h7, 9'h1ff, 1);
+    make_loop(16, 8);
+    traffic(40, 100, 0, 0, 100);
+    wait_cycles(3000);
+    make_sites(24, 20, 0, 0);
     traffic(100, 100, 12, 4, 95);
     wait_cycles(600);
     for (int k = 0; k < 3; k++)
@@ -1938,6 +1999,10 @@ module itp_tb;
              model.lookups_dropped, model.stale_transfers, model.repairs, model.noop_resolves);
     $display("%0d training writes, %0d debug reads, %0d commits, %0d core resets, %0d cycles", model.training_writes,
              debug_reads, commits, core_resets, cycle);
+    $write("provider hits by table:");
+    for (int k = 0; k <= N; k++)
+      $write(" %0d", model.provider_count[k]);
+    $display("");
     $display("checks %0d, errors %0d", model.checks, model.errors);
     if (model.errors > 0 || model.checks == 0 || model.lookups_checked == 0) begin
       stopping = 1;
