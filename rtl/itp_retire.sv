@@ -234,9 +234,10 @@ module itp_retire
       end
       count <= count + QUEUE_COUNT_WIDTH'(update_valid) - QUEUE_COUNT_WIDTH'(pop);
 
+      // a forced write always takes its bank, so the count never passes 16
       if (pop || count == '0) begin
         write_wait <= '0;
-      end else if (!write_force) begin
+      end else begin
         write_wait <= write_wait + 1'b1;
       end
     end
