@@ -73,6 +73,7 @@ module itp
   logic retire_ready_register;
   logic resolve_accept;
   logic retire_accept;
+  logic retire_update;
 
   assign fetch_ready = fetch_ready_register & {NUM_THREADS{!reset}};
   assign resolve_ready = resolve_ready_register && !reset;
@@ -183,6 +184,7 @@ module itp
   logic stage_c_write;
   logic [NUM_THREADS-1:0][SLOT_WIDTH-1:0] oldest_slot;
   logic [NUM_THREADS-1:0][SLOT_COUNT_WIDTH-1:0] slots_in_use;
+  logic [NUM_THREADS-1:0] slot_held;
 
   itp_fetch_stage u_fetch_stage (
     .clk(clk),
@@ -216,8 +218,12 @@ module itp
     .stage_c_slot(stage_c_slot),
     .stage_c_write(stage_c_write),
     .oldest_slot(oldest_slot),
-    .slots_in_use(slots_in_use)
+    .slots_in_use(slots_in_use),
+    .slot_held(slot_held)
   );
+
+  // a retire of a thread with no slot in use completes its handshake and changes nothing
+  assign retire_update = retire_accept && slot_held[retire_thread];
 
   // key state of each thread
   logic [5:0] update_pc;
@@ -473,7 +479,7 @@ module itp
   itp_retire u_retire (
     .clk(clk),
     .reset(reset),
-    .retire_accept(retire_accept),
+    .retire_accept(retire_update),
     .retire_kind(retire_kind),
     .retire_mispredict(retire_mispredict),
     .retire_target(retire_target),

@@ -44,7 +44,8 @@ module itp_fetch_stage
 
   // slot state
   output logic [NUM_THREADS-1:0][SLOT_WIDTH-1:0] oldest_slot,
-  output logic [NUM_THREADS-1:0][SLOT_COUNT_WIDTH-1:0] slots_in_use
+  output logic [NUM_THREADS-1:0][SLOT_COUNT_WIDTH-1:0] slots_in_use,
+  output logic [NUM_THREADS-1:0] slot_held
 );
 
   logic accept;
@@ -188,6 +189,7 @@ module itp_fetch_stage
     assign next_slot[t] = next;
     assign oldest_slot[t] = oldest;
     assign slots_in_use[t] = in_use;
+    assign slot_held[t] = count_base != '0;
     assign fetch_ready[t] = ready;
   end
 
