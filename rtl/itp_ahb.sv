@@ -179,7 +179,7 @@ module itp_ahb
     end
   end
 
-  // debug data has no reset, as the interface specification requires
+  // debug data, not reset
   always_ff @(posedge hclk) begin
     if (debug_complete && !debug_result_error) begin
       debug_data <= debug_result;

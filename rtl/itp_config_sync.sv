@@ -46,7 +46,7 @@ module itp_config_sync
   assign fabric_reset = !hresetn;
 
   // hold registers
-  // a fabric reset must never change them while the core may sample, so they have no reset
+  // no reset, because a fabric reset must not change them while the core may sample them
   logic [2:0] control_hold;
   logic [NUM_TABLES-1:0] table_enable_hold;
   logic [NUM_TABLES-1:0][31:0] seed_hold;
@@ -100,7 +100,7 @@ module itp_config_sync
   );
 
   // fabric side of the configuration handshake
-  // a core reset clears the shadow copy, so the hold register is sent once more while the core is not ready
+  // the hold register is sent again while the core is not ready because a core reset clears the shadow copy
   assign resend = !core_ready && !config_resent;
   assign commit_busy = config_request || config_acknowledge_fabric || resend;
   assign raise_config = commit_start || (resend && !config_request && !config_acknowledge_fabric);
@@ -201,7 +201,7 @@ module itp_config_sync
     end
   end
 
-  // results cross to the fabric after the acknowledge, so a core reset must not clear them
+  // no reset, because the fabric may take the result after a core reset has begun
   always_ff @(posedge clk) begin
     if (debug_done) begin
       debug_result <= debug_data;

@@ -4,7 +4,7 @@ module itp_reset_sync (
   output logic reset
 );
 
-  // the only asynchronous flops in the design: they must assert reset without a clock
+  // asynchronous set so that reset asserts without a clock
   logic [1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,7 +40,7 @@ module itp_retire
   localparam int WAIT_WIDTH = 5;
   localparam int BANK_BIT = INDEX_WIDTH - 1;
 
-  // queue fields that select a table or an SRAM row, so they are reset
+  // reset because they select tables and SRAM rows
   typedef struct packed {
     logic [PROVIDER_WIDTH-1:0] provider;
     logic [INDEX_WIDTH-1:0] provider_index;
@@ -77,7 +77,7 @@ module itp_retire
   logic [META_WIDTH-1:0] update_meta;
   logic [ADDRESS_WIDTH-1:0] update_target;
 
-  // kinds 1 and 3 only free a checkpoint slot, so they never enter the queue
+  // only kinds 0 and 2 enter the queue because kinds 1 and 3 train nothing
   always_ff @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
@@ -234,7 +234,7 @@ module itp_retire
       end
       count <= count + QUEUE_COUNT_WIDTH'(update_valid) - QUEUE_COUNT_WIDTH'(pop);
 
-      // a forced write always takes its bank, so the count never passes 16
+      // no saturation is needed because a forced write always pops the head
       if (pop || count == '0) begin
         write_wait <= '0;
       end else begin
@@ -256,7 +256,7 @@ module itp_retire
     end
   end
 
-  // the ready ignores this cycle's acceptance, so it must leave room for two more
+  // ready leaves room for two updates because it cannot see this cycle's acceptance
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_ready <= 1'b0;
@@ -350,7 +350,8 @@ module itp_retire
     end
   end
 
-  // debug read data, selected by one-hot flags to keep the index bit's fan-out low
+  // debug read data
+  // one-hot flags select the word to keep the fan-out of the index bit low
   always_comb begin
     captured_word = '0;
     for (int k = 0; k < NUM_TABLES; k++) begin
