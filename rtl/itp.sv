@@ -167,8 +167,10 @@ module itp
   logic [NUM_THREADS-1:0] repair_hold;
   logic discard_valid;
   logic discard_thread;
+  logic discard_flush;
+  logic [SLOT_WIDTH-1:0] discard_oldest;
+  logic [SLOT_WIDTH-1:0] discard_age;
   logic [SLOT_WIDTH-1:0] discard_first;
-  logic [SLOT_WIDTH-1:0] discard_count;
   logic [SLOT_COUNT_WIDTH-1:0] keep_count;
   logic output_return;
   logic [NUM_THREADS-1:0][1:0] queue_return;
@@ -201,8 +203,10 @@ module itp
     .retire_thread(retire_thread),
     .discard_valid(discard_valid),
     .discard_thread(discard_thread),
+    .discard_flush(discard_flush),
+    .discard_oldest(discard_oldest),
+    .discard_age(discard_age),
     .discard_first(discard_first),
-    .discard_count(discard_count),
     .keep_count(keep_count),
     .output_return(output_return),
     .output_thread(pred_thread),
@@ -423,8 +427,9 @@ module itp
     .write_meta(prediction_meta),
     .discard_valid(discard_valid),
     .discard_thread(discard_thread),
-    .discard_first(discard_first),
-    .discard_count(discard_count),
+    .discard_flush(discard_flush),
+    .discard_oldest(discard_oldest),
+    .discard_age(discard_age),
     .pred_valid(pred_valid),
     .pred_thread(pred_thread),
     .pred_hit(pred_hit),
@@ -456,8 +461,10 @@ module itp
     .slots_in_use(slots_in_use),
     .discard_valid(discard_valid),
     .discard_thread(discard_thread),
+    .discard_flush(discard_flush),
+    .discard_oldest(discard_oldest),
+    .discard_age(discard_age),
     .discard_first(discard_first),
-    .discard_count(discard_count),
     .keep_count(keep_count),
     .checkpoint_read(checkpoint_read),
     .checkpoint_thread(checkpoint_thread),

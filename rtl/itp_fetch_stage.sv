@@ -21,8 +21,10 @@ module itp_fetch_stage
   // repair
   input  logic discard_valid,
   input  logic discard_thread,
+  input  logic discard_flush,
+  input  logic [SLOT_WIDTH-1:0] discard_oldest,
+  input  logic [SLOT_WIDTH-1:0] discard_age,
   input  logic [SLOT_WIDTH-1:0] discard_first,
-  input  logic [SLOT_WIDTH-1:0] discard_count,
   input  logic [SLOT_COUNT_WIDTH-1:0] keep_count,
 
   // credits back from the prediction queue
@@ -71,19 +73,20 @@ module itp_fetch_stage
   end
 
   // discard by slot
-  logic [SLOT_WIDTH-1:0] a_distance;
-  logic [SLOT_WIDTH-1:0] b_distance;
-  logic [SLOT_WIDTH-1:0] c_distance;
+  // a lookup is discarded when it is younger than the resolved slot, or is that slot in a flush
+  logic [SLOT_WIDTH-1:0] a_age;
+  logic [SLOT_WIDTH-1:0] b_age;
+  logic [SLOT_WIDTH-1:0] c_age;
   logic a_discard;
   logic b_discard;
   logic c_discard;
 
-  assign a_distance = stage_a_slot - discard_first;
-  assign b_distance = stage_b_slot - discard_first;
-  assign c_distance = stage_c_slot - discard_first;
-  assign a_discard = stage_a_valid && discard_valid && stage_a_thread == discard_thread && a_distance < discard_count;
-  assign b_discard = stage_b_valid && discard_valid && stage_b_thread == discard_thread && b_distance < discard_count;
-  assign c_discard = stage_c_valid && discard_valid && stage_c_thread == discard_thread && c_distance < discard_count;
+  assign a_age = stage_a_slot - discard_oldest;
+  assign b_age = stage_b_slot - discard_oldest;
+  assign c_age = stage_c_slot - discard_oldest;
+  assign a_discard = stage_a_valid && discard_valid && stage_a_thread == discard_thread && (a_age > discard_age || (discard_flush && a_age == discard_age));
+  assign b_discard = stage_b_valid && discard_valid && stage_b_thread == discard_thread && (b_age > discard_age || (discard_flush && b_age == discard_age));
+  assign c_discard = stage_c_valid && discard_valid && stage_c_thread == discard_thread && (c_age > discard_age || (discard_flush && c_age == discard_age));
   assign stage_c_write = stage_c_valid && !c_discard;
 
   // stages B and C

@@ -16,8 +16,9 @@ module itp_pred_queue
   // repair
   input  logic discard_valid,
   input  logic discard_thread,
-  input  logic [SLOT_WIDTH-1:0] discard_first,
-  input  logic [SLOT_WIDTH-1:0] discard_count,
+  input  logic discard_flush,
+  input  logic [SLOT_WIDTH-1:0] discard_oldest,
+  input  logic [SLOT_WIDTH-1:0] discard_age,
 
   // prediction port
   output logic pred_valid,
@@ -53,10 +54,10 @@ module itp_pred_queue
   logic [ENTRIES-1:0] entry_store;
 
   // output register state
-  logic [SLOT_WIDTH-1:0] output_distance;
+  logic [SLOT_WIDTH-1:0] output_age;
 
-  assign output_distance = pred_ckpt - discard_first;
-  assign output_discard = pred_valid && discard_valid && pred_thread == discard_thread && output_distance < discard_count;
+  assign output_age = pred_ckpt - discard_oldest;
+  assign output_discard = pred_valid && discard_valid && pred_thread == discard_thread && (output_age > discard_age || (discard_flush && output_age == discard_age));
   assign output_held = pred_valid && !output_discard;
   assign output_return = pred_valid && (pred_ready || output_discard);
 
@@ -68,7 +69,7 @@ module itp_pred_queue
     logic hit;
     logic [ADDRESS_WIDTH-1:0] target;
     logic [META_WIDTH-1:0] meta;
-    logic [SLOT_WIDTH-1:0] distance;
+    logic [SLOT_WIDTH-1:0] age;
     logic [ENTRIES-1:0] older;
 
     itp_clock_gate u_gate (
@@ -86,8 +87,8 @@ module itp_pred_queue
       meta <= write_meta;
     end
 
-    assign distance = slot - discard_first;
-    assign entry_discard[e] = entry_valid[e] && discard_valid && thread == discard_thread && distance < discard_count;
+    assign age = slot - discard_oldest;
+    assign entry_discard[e] = entry_valid[e] && discard_valid && thread == discard_thread && (age > discard_age || (discard_flush && age == discard_age));
     assign entry_thread[e] = thread;
     assign entry_slot[e] = slot;
     assign entry_hit[e] = hit;

@@ -22,8 +22,10 @@ module itp_resolve
   input  logic [NUM_THREADS-1:0][SLOT_COUNT_WIDTH-1:0] slots_in_use,
   output logic discard_valid,
   output logic discard_thread,
+  output logic discard_flush,
+  output logic [SLOT_WIDTH-1:0] discard_oldest,
+  output logic [SLOT_WIDTH-1:0] discard_age,
   output logic [SLOT_WIDTH-1:0] discard_first,
-  output logic [SLOT_WIDTH-1:0] discard_count,
   output logic [SLOT_COUNT_WIDTH-1:0] keep_count,
 
   // checkpoint read, cycle 2
@@ -118,7 +120,9 @@ module itp_resolve
   assign allocated = SLOT_COUNT_WIDTH'(slot_age) < in_use;
   assign keep_count = SLOT_COUNT_WIDTH'(slot_age) + SLOT_COUNT_WIDTH'(!repair_flush);
   assign discard_first = repair_slot + SLOT_WIDTH'(!repair_flush);
-  assign discard_count = SLOT_WIDTH'(in_use - keep_count);
+  assign discard_flush = repair_flush;
+  assign discard_oldest = oldest_slot[repair_thread];
+  assign discard_age = slot_age;
   assign discard_valid = repair_check && allocated;
   assign discard_thread = repair_thread;
 
