@@ -25,8 +25,8 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place ci-flow clean-itp
-all: place
+.PHONY: all tech synth floorplan global_place place clock_tree ci-flow clean-itp
+all: clock_tree
 
 tech:
 	@mkdir -p $(TECH_DIR)
@@ -54,9 +54,13 @@ global_place: floorplan
 
 place: global_place
 	@$(STAGE) place $(BUILD_DIR)/placed.odb "" flow/placement.tcl flow/reports.tcl flow/checks.tcl \
-	  $(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/global_place.odb -- \
+	  $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/global_place.odb -- \
 	  $(OPENROAD) flow/placement.tcl
-	@cat $(BUILD_DIR)/reports/place.txt
+
+clock_tree: place
+	@$(STAGE) clock_tree $(BUILD_DIR)/clock_tree.odb "" flow/clock_tree.tcl flow/reports.tcl \
+	  flow/checks.tcl flow/scan.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/placed.odb -- \
+	  $(OPENROAD) flow/clock_tree.tcl
 
 # CI: through global placement, then the constraint and legality findings of that run
 ci-flow: global_place

@@ -1,4 +1,5 @@
 source $::env(TECH_DIR)/tech.tcl
+source $::env(TECH_DIR)/margins.tcl
 set_thread_count $::env(THREADS)
 set ::build $::env(BUILD_DIR)
 file mkdir $::build/reports

@@ -116,6 +116,24 @@ if {$columns eq ""} {
   error "the macros do not fit four columns of $core_height um"
 }
 
+# a table split over back-to-back columns keeps its banks side by side: the second column
+# takes its part last, so both sit at the south end
+set table_of {}
+dict for {table entries} $banks {
+  foreach entry $entries {
+    dict set table_of [lindex $entry 2] $table
+  }
+}
+foreach column {3} {
+  set previous [lindex $columns [expr {$column - 1}] end]
+  set members [lindex $columns $column]
+  set first [lindex $members 0]
+  if {[dict exists $table_of $first] && [dict exists $table_of $previous] &&
+      [dict get $table_of $first] == [dict get $table_of $previous]} {
+    lset columns $column [concat [lrange $members 1 end] [list $first]]
+  }
+}
+
 # spine widths S1:S2:S3 as 30:24:14, S3 at least the minimum channel
 set minimum_channel 14.0
 set logic_width [expr {$core_width - 4 * ($macro_width + $x_grid)}]

@@ -83,3 +83,25 @@ proc report_stage {stage {path_count 1000}} {
   close $out
   puts [read [set in [open $::build/reports/$stage.txt]]][close $in]
 }
+
+# spread of the registers' clock arrivals, the tree's own view of skew; the clock pins of
+# clock gates are left out, which report_clock_skew counts as sinks
+proc report_clock_arrivals {corner} {
+  set spread {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      # a session with one corner names it default
+      set key [expr {[dict exists $corners $corner] ? $corner : [lindex [dict keys $corners] 0]}]
+      lappend times [sta::time_sta_ui [dict get $corners $key]]
+    }
+    set times [lsort -real $times]
+    set count [llength $times]
+    if {!$count} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+    lappend spread [format "%s: %d registers, clock arrival min %.1f, 5%% %.1f, mean %.1f, 95%% %.1f, max %.1f ps" \
+      $clock $count [lindex $times 0] [lindex $times [expr {$count / 20}]] $mean \
+      [lindex $times [expr {$count - 1 - $count / 20}]] [lindex $times end]]
+  }
+  return $spread
+}

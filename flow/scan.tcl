@@ -171,3 +171,156 @@ proc scan_stitch {chains} {
   }
   puts "scan: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
 }
+
+# the chain of scan_in[k] as a list of scan flops, with its lockup latches
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [$block findNet "scan_in\[$chain\]"]
+  set flops {}
+  set latches {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set next ""
+    set pending [list $net]
+    # through any buffers that repair put on the chain
+    while {[llength $pending] && $next eq ""} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          set next [list flop $inst]
+        } elseif {$master eq $::tech(lockup_latch) && $pin eq "D"} {
+          set next [list latch $inst]
+        } elseif {[regexp {^(BUF|HB)} $master] && [string match scan_out_buffer* [$inst getName]]} {
+          return [list $flops $latches $inst]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "scan: chain $chain is broken after [llength $flops] flops"
+    }
+    lassign $next kind inst
+    if {$kind eq "flop"} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      lappend latches $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+}
+
+# drop buffers that only fed scan inputs
+proc remove_dangling_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# after the tree: the same flops a chain, reordered so that neighbours share a leaf of the tree
+proc scan_restitch {chains} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strip_width [expr {double([$die dx]) / (2 * $chains)}]
+  set moved 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [trace_chain $chain] flops latches out_buffer
+    set domains {}
+    foreach inst $flops {
+      dict set domains $inst [clock_port [$inst findITerm CLK]]
+    }
+    # keep the clocks in their order along the chain
+    set clocks {}
+    foreach inst $flops {
+      if {[lsearch -exact $clocks [dict get $domains $inst]] < 0} {
+        lappend clocks [dict get $domains $inst]
+      }
+    }
+    set order {}
+    foreach clock $clocks {
+      set groups {}
+      foreach inst $flops {
+        if {[dict get $domains $inst] ne $clock} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        dict lappend groups $leaf $inst
+      }
+      # leaves in a serpentine by their registers' centre, registers by position inside a leaf
+      set keyed {}
+      dict for {leaf members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set strip [expr {int($x / $strip_width)}]
+        set sorted [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]]
+        if {$strip % 2 == 0} {
+          set sorted [lreverse $sorted]
+        }
+        lappend keyed [list $strip [expr {$strip % 2 ? $y : -$y}] [lmap entry $sorted {lindex $entry 0}]]
+      }
+      foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend order {*}[lindex $entry 2]
+      }
+    }
+    # no chain ends on a synchroniser's first stage
+    for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+      if {![is_synchroniser_first_stage [lindex $order $index] $domains]} break
+    }
+    if {$index != [llength $order] - 1} {
+      set tail [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] end $tail]
+    }
+
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+    foreach latch $latches {
+      [$latch findITerm D] disconnect
+    }
+    [$out_buffer findITerm A] disconnect
+
+    set previous [$block findNet "scan_in\[$chain\]"]
+    set previous_inst ""
+    set latch_index 0
+    foreach inst $order {
+      if {$previous_inst ne "" && [dict get $domains $inst] ne [dict get $domains $previous_inst]} {
+        set latch [lindex $latches $latch_index]
+        incr latch_index
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] disconnect
+        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        set previous [[$latch findITerm Q] getNet]
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set previous_inst $inst
+    }
+    [$out_buffer findITerm A] connect $previous
+    incr moved [llength $order]
+  }
+  puts "scan: $moved flops restitched by clock leaf, [remove_dangling_buffers] buffers removed"
+}

@@ -91,6 +91,8 @@ set clock_gates [masters_where {
 # the root buffer drives the whole trunk
 set clock_root_buffer BUFx16f$lvt_suffix
 set clock_tree_buffer BUFx12$lvt_suffix
+# each SRAM's own clock buffer: small input load on the register tree, drives the 25 fF pin
+set sram_clock_buffer BUFx4$lvt_suffix
 
 # hold buffers: the smallest buffers that the don't-use list leaves
 set hold_buffers [list BUFx2$lvt_suffix BUFx3$lvt_suffix]
@@ -150,11 +152,12 @@ lappend rc_lines "set_layer_rc -layer M9 -resistance 8.9e-3"
 # margins by stage in ps, added to the SDC's own uncertainty
 set margins [dict create \
   place [dict create setup 30 hold 0] \
-  clock_tree [dict create setup 20 hold 15] \
+  clock_tree [dict create setup 20 hold 8] \
   route [dict create setup 10 hold 10]]
 # placement: the ideal clock hides skew and the wires are estimated
 # clock tree: about 20 ps of setup were lost from tree to route on ASAP7 blocks,
-#   and hold inside a flat block reads 4 to 6 ps worse at sign-off
+#   and hold inside a flat block reads 4 to 6 ps worse at sign-off; a wider hold margin
+#   buffers every scan input, whose clock-to-output at FF is 28 ps
 # route: left for the extraction against the estimate
 set slvt_limit 0.32
 
@@ -169,10 +172,10 @@ foreach {corner kit_corner} {slow SS fast FF typical TT} {
 }
 puts $tech_file "set ::tech(dff_lib) [list [lindex [corner_libs SS] 4]]"
 puts $tech_file "set ::tech(corners) {slow fast}"
-foreach name {dont_use clock_buffers clock_inverters clock_gates clock_root_buffer clock_tree_buffer
+foreach name {dont_use clock_buffers clock_inverters clock_gates clock_root_buffer clock_tree_buffer sram_clock_buffer
               hold_buffers tap_cell tie_high tie_low fill_cells decap_cells site scan_swap
               lockup_latch port_buffer signal_layers clock_layers power_layers layer_adjustment
-              margins slvt_limit} {
+              slvt_limit} {
   puts $tech_file "set ::tech($name) [list [set $name]]"
 }
 set gds {}
@@ -184,6 +187,11 @@ puts $tech_file "set ::tech(layer_map) [list $platform/KLayout/asap7.lyt]"
 puts $tech_file "set ::tech(make_tracks) [list $platform/openRoad/make_tracks.tcl]"
 puts $tech_file "set ::tech(rcx_rules) [list $platform/rcx_patterns.rules]"
 close $tech_file
+
+# margins apart, so that a change to them reruns only the stages that repair
+set margins_file [open $out_dir/margins.tcl w]
+puts $margins_file "set ::tech(margins) [list $margins]"
+close $margins_file
 
 set rc_file [open $out_dir/rc.tcl w]
 puts $rc_file [join $rc_lines \n]

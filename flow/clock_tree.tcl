@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+load_checkpoint placed $::tech(corners)
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the SRAMs leave the tree, so that the builder balances registers only
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} continue
+  set pin [$inst findITerm clk]
+  dict set sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# M5 at 19 ohm/um, where the kit's clock estimate takes 51
+set_wire_rc -clock -layer M5
+# no dummy loads: the builder looks for an SLVT inverter without its LEF view (CTS-0118)
+clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(clock_buffers) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# neighbours on a chain share a leaf, so shift paths need no hold buffers
+scan_restitch 8
+global_connect
+estimate_parasitics -placement
+
+# taps on the register tree: only buffers from the port, never behind a clock gate
+proc tree_taps {port_net} {
+  set taps {}
+  set nets [list $port_net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $::tech(clock_buffers) [[$inst getMaster] getName]] < 0} continue
+        set output [$inst findITerm Y]
+        lappend taps $output
+        lappend next [$output getNet]
+      }
+    }
+    set nets $next
+  }
+  return $taps
+}
+
+proc rise_arrival {iterm corner} {
+  # arrivals are read from the graph, so bring it up to date first
+  sta::worst_slack_cmd max
+  set pin [get_pins [$iterm getName /]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+
+# each SRAM about 50 ps ahead of the registers' mean, through its own buffer beside the pin:
+# cycle A lends cycle B that time, and the macros' input hold gains it
+set early 50.0
+set mean [mean_clock_arrival clk slow]
+set target [expr {$mean - $early}]
+set buffer_delay 25.0
+set wire_delay_per_um 0.5
+set taps {}
+foreach tap [tree_taps [$block findNet clk]] {
+  lassign [$tap getAvgXY] found x y
+  lappend taps [list $tap [rise_arrival $tap slow] $x $y]
+}
+puts [format "registers' mean clock arrival %.1f ps, SRAM target %.1f ps, %d taps" $mean $target [llength $taps]]
+
+# one SRAM a tap, near the macro, so that no trunk of the register tree carries a long macro branch
+set used {}
+set index 0
+dict for {inst net} $sram_clocks {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach tap $taps {
+    lassign $tap iterm arrival x y
+    if {[dict exists $used $iterm]} continue
+    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 1.0 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $iterm]
+    }
+  }
+  dict set used [lindex $best 1] 1
+  set buffer [odb::dbInst_create $block [$db findMaster $::tech(sram_clock_buffer)] "sram_clock_buffer_$index"]
+  set buffered [odb::dbNet_create $block "sram_clock_$index"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $best 1] getNet]
+  [$buffer findITerm Y] connect $buffered
+  $pin connect $buffered
+  set offset [expr {[$inst getOrient] eq "MY" ? [dbu 1.0] : -[dbu 2.0]}]
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+dict for {inst net} $sram_clocks {
+  puts [format "  %-44s clock at %.1f ps" [$inst getName] [rise_arrival [$inst findITerm clk] slow]]
+}
+
+# setup and hold at both corners, with this stage's margins
+set margins [dict get $::tech(margins) clock_tree]
+repair_timing -setup -setup_margin [dict get $margins setup]
+repair_timing -hold -hold_margin [dict get $margins hold] -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $::build/clock_tree.odb
+estimate_parasitics -placement
+report_stage clock_tree
+foreach corner $::tech(corners) {
+  puts "$corner corner: [join [report_clock_arrivals $corner] "\n$corner corner: "]"
+}
+report_worst_slack -min

@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+load_checkpoint routed $::tech(corners)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# database and DEF before extraction, which drops the router's patches
+write_db $::build/final.odb
+write_def $::build/final.def
+write_verilog -remove_cells [concat $::tech(fill_cells) $::tech(tap_cell)] $::build/final.v
+write_sdc -no_timestamp $::build/final.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::tech(rcx_rules)
+write_spef $::build/final.spef
+read_spef $::build/final.spef
+report_stage final

@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/checks.tcl
+
+load_checkpoint clock_tree $::tech(corners)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+lassign $::tech(signal_layers) bottom top
+lassign $::tech(clock_layers) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
+global_route -congestion_report_file $::build/reports/congestion.rpt -verbose
+
+# repair on the routed estimate, then route the changes
+estimate_parasitics -global_routing
+set margins [dict get $::tech(margins) route]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $margins setup]
+repair_timing -hold -hold_margin [dict get $margins hold]
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::build/reports/congestion_repair.rpt
+
+# the kit's LEF has no antenna rules, so this finds nothing on ASAP7
+check_antennas
+check_placement -verbose
+check_supplies
+
+write_db $::build/global_route.odb
+estimate_parasitics -global_routing
+report_stage global_route
