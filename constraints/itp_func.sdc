@@ -91,14 +91,14 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # clk and hclk crossings
 # the clocks are asynchronous, so every crossing is bounded to one core period without clock latency and its hold check is cut. A synchroniser or a handshake, not the clock edges, decides when the data is taken.
 set core_first_stages [get_pins {u_config_sync.u_config_request_sync.first_stage*/D u_config_sync.u_debug_request_sync.first_stage*/D}]
-set fabric_first_stages [get_pins {u_config_sync.u_config_acknowledge_sync.first_stage*/D u_config_sync.u_debug_acknowledge_sync.first_stage*/D u_config_sync.u_core_ready_sync.first_stage*/D}]
+set fabric_first_stages [get_pins {u_config_sync.u_config_acknowledge_sync.first_stage*/D u_config_sync.u_debug_acknowledge_sync.first_stage*/D u_config_sync.u_resend_request_sync.first_stage*/D u_config_sync.u_core_ready_sync.first_stage*/D}]
 set fabric_hold_registers [get_cells {u_config_sync.control_hold* u_config_sync.table_enable_hold* u_config_sync.seed_hold* u_config_sync.debug_hold*}]
 set core_hold_registers [get_cells {debug_result*}]
 
 # request synchronisers into the core
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
 set_false_path -hold -from [get_clocks hclk] -to $core_first_stages
-# acknowledge and ready synchronisers into the fabric
+# acknowledge, resend request and ready synchronisers into the fabric
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $fabric_first_stages
 set_false_path -hold -from [get_clocks clk] -to $fabric_first_stages
 # configuration and debug command hold registers, stable while their request is high

@@ -35,7 +35,8 @@ module itp_config_sync
   logic config_request_core;
   logic config_acknowledge;
   logic config_acknowledge_fabric;
-  logic config_resent;
+  logic resend_request;
+  logic resend_request_fabric;
   logic resend;
   logic raise_config;
   logic debug_read_request;
@@ -92,6 +93,13 @@ module itp_config_sync
     .data_out(debug_read_acknowledge_fabric)
   );
 
+  itp_sync u_resend_request_sync (
+    .clk(hclk),
+    .reset(fabric_reset),
+    .data_in(resend_request),
+    .data_out(resend_request_fabric)
+  );
+
   itp_sync u_core_ready_sync (
     .clk(hclk),
     .reset(fabric_reset),
@@ -100,41 +108,34 @@ module itp_config_sync
   );
 
   // fabric side of the configuration handshake
-  // the hold register is sent again while the core is not ready because a core reset clears the shadow copy
-  assign resend = !core_ready && !config_resent;
-  assign commit_busy = config_request || config_acknowledge_fabric || resend;
-  assign raise_config = commit_start || (resend && !config_request && !config_acknowledge_fabric);
+  // the reset commit after hresetn is raised no later than this synchroniser can pass the request, so a resend never carries an unloaded hold register.
+  assign resend = resend_request_fabric && !config_request && !config_acknowledge_fabric;
+  assign commit_busy = config_request || config_acknowledge_fabric || resend_request_fabric;
+  assign raise_config = commit_start || resend;
 
-  // config_resent starts set because the hold register holds nothing until the reset commit
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       config_request <= 1'b0;
-      config_resent <= 1'b1;
-    end else begin
-      if (config_request && config_acknowledge_fabric) begin
-        config_request <= 1'b0;
-      end else if (raise_config) begin
-        config_request <= 1'b1;
-      end
-
-      if (core_ready) begin
-        config_resent <= 1'b0;
-      end else if (raise_config) begin
-        config_resent <= 1'b1;
-      end
+    end else if (config_request && config_acknowledge_fabric) begin
+      config_request <= 1'b0;
+    end else if (raise_config) begin
+      config_request <= 1'b1;
     end
   end
 
   // core side of the configuration handshake
+  // resend_request is set by every core reset and stays set until a configuration is loaded, so a reset that comes after an earlier resend has landed still gets its own.
   always_ff @(posedge clk) begin
     if (reset) begin
       config_acknowledge <= 1'b0;
+      resend_request <= 1'b1;
       global_enable <= 1'b1;
       thread_enable <= '1;
       table_enable <= '1;
       seed <= '0;
     end else if (config_request_core && !config_acknowledge) begin
       config_acknowledge <= 1'b1;
+      resend_request <= 1'b0;
       global_enable <= control_hold[0];
       thread_enable <= control_hold[NUM_THREADS:1];
       table_enable <= table_enable_hold;

@@ -73,8 +73,8 @@ reason = "handshake requests from the fabric into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.config_acknowledge", "u_config_sync.debug_read_acknowledge", "tables_ready"]
-reason = "handshake acknowledges and the core's ready state into the fabric"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.debug_read_acknowledge", "u_config_sync.resend_request", "tables_ready"]
+reason = "handshake acknowledges, the core's resend request and its ready state into the fabric"
 
 [[crossing]]
 scheme = "qualified"
