@@ -140,10 +140,13 @@ Reset        Minimum        Effect
                             state, slots, credits, queues, pipelines and the region table are
                             cleared, and the tables are cleared row by row. Predictions still in
                             the block are dropped. The core's configuration returns to the reset
-                            values, and the fabric side sends the last committed configuration
-                            again during the table clear, so lookups start with it. An open
+                            values, and the core asks the fabric side for the last committed
+                            configuration again. It is loaded during the table clear, also when
+                            a further core reset comes during the clear, so lookups start with
+                            it. STATUS[0] stays set until that handshake is complete. An open
                             handshake is completed after the reset or dropped, and a debug read
-                            that the core takes during the reset or clear ends with the error flag.
+                            that the core takes during the reset or clear ends with the error
+                            flag.
 `hresetn`    2 `hclk`       The AHB slave and registers return to their reset values and
              cycles         `hreadyout` is high throughout. An open handshake is completed or
                             dropped without a stale acknowledgement, and the core never loads a
