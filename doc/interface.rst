@@ -6,7 +6,7 @@ This document specifies what is seen at the ports and registers of `itp`, fully 
 Ports
 -----
 
-M is the metadata width, 27 N + 9 + 2 + ceil(log2(N + 1)), which is 231 at N = 8.
+M is the metadata width, 27 N + 9 + 2 + ceil(log2(N + 1)), which is 203 at N = 7.
 
 ===================  =====  =========  ===========================================================
 Port                 Dir    Width      Function

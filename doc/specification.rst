@@ -1,26 +1,26 @@
 Zephyr-ITP specification
 ========================
 
-Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per core cycle at 800 MHz, with the two SMT threads alternating, and returns each prediction four cycles after its request when the prediction port is not stalled. It predicts returns from a per-thread return-address stack and indirect jumps and calls from eight tagged tables and an untagged base table held in SRAM. The block is one flat level (`itp`) on the ASAP7 kit. The ports, registers, resets and the outcome of every conflict are given in the interface specification. This document gives the function exactly enough to model it, then the pipeline, floorplan, clocking and budgets.
+Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per core cycle at 800 MHz, with the two SMT threads alternating, and returns each prediction four cycles after its request when the prediction port is not stalled. It predicts returns from a per-thread return-address stack and indirect jumps and calls from seven tagged tables and an untagged base table held in SRAM. The block is one flat level (`itp`) on the ASAP7 kit. The ports, registers, resets and the outcome of every conflict are given in the interface specification. This document gives the function exactly enough to model it, then the pipeline, floorplan, clocking and budgets.
 
 Parameters
 ----------
 
-The number of tagged tables `NUM_TAGGED_TABLES` (N) in `itp_pkg` is the only sizing parameter. It is 8 in this release, chosen from the first placements so that the placed block comes nearest 48,000 instances, and the block is correct for any value from 5 to 8. Table 0 is the base table and tables 1 to N are tagged, in order of increasing history length.
+The number of tagged tables `NUM_TAGGED_TABLES` (N) in `itp_pkg` is the only sizing parameter. It is 7 in this release, chosen from the first clock tree runs so that the placed block comes nearest 48,000 instances, and the block is correct for any value from 5 to 8. Table 0 is the base table and tables 1 to N are tagged, in order of increasing history length.
 
 ============================  ==========================================  ============
-Quantity                      Value                                       At N = 8
+Quantity                      Value                                       At N = 7
 ============================  ==========================================  ============
 address field width           46 bits (address bits [47:2])               46
-tagged tables                 N                                           8
-history length of table i     `HISTORY_LENGTHS[8 - N + i - 1]`            4 to 64
+tagged tables                 N                                           7
+history length of table i     `HISTORY_LENGTHS[8 - N + i - 1]`            8 to 64
 history length list           4, 8, 12, 16, 24, 32, 48, 64                
-provider field width P        ceil(log2(N + 1))                           4
-metadata width M              27 N + 9 + 2 + P                            231
-SRAM macros                   2 (N + 1) of 256x64 and 2 of 128x64         20
+provider field width P        ceil(log2(N + 1))                           3
+metadata width M              27 N + 9 + 2 + P                            203
+SRAM macros                   2 (N + 1) of 256x64 and 2 of 128x64         18
 ============================  ==========================================  ============
 
-At N = 8 the tagged tables use history lengths 4, 8, 12, 16, 24, 32, 48 and 64.
+At N = 7 the tagged tables use history lengths 8, 12, 16, 24, 32, 48 and 64.
 
 Function
 --------

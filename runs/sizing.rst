@@ -1,7 +1,9 @@
-Table count from the first placements
-=====================================
+Table count from the first placements and clock trees
+=====================================================
 
-The specification fixes the table count at the first synthesis so that the placed block comes nearest 48,000 instances, counting taps, the clock tree, repair and hold buffers. The same RTL (commit 3930aca) was taken through synthesis and placement with the flow of commit 188288a at 6, 7 and 8 tagged tables, 3 threads each for 7 and 8 and 8 threads for 6, with only `NUM_TAGGED_TABLES` changed.
+The specification fixes the table count at the first synthesis so that the placed block comes nearest 48,000 instances, counting taps, the clock tree, repair and hold buffers. The same RTL was taken through the flow at 6, 7 and 8 tagged tables with only `NUM_TAGGED_TABLES` changed, twice: once through placement and once through the clock tree with setup and hold repair.
+
+First pass, through placement (RTL of commit 3930aca, flow of commit 188288a, 3 threads for 7 and 8 tables, 8 threads for 6):
 
 =============  ==============  ==================  ==========  ==========  ============  ===============
 Tagged tables  Cells at        Placed instances    Taps and    Flops       Utilisation   Worst setup
@@ -12,6 +14,19 @@ Tagged tables  Cells at        Placed instances    Taps and    Flops       Utili
 8              42,903          45,838              5,248       8,465       60.0%         -42.1 ps
 =============  ==============  ==================  ==========  ==========  ============  ===============
 
-Each table adds about 2,100 placed instances before the clock tree, more than the 1,600 that the plan assumed, because the taps of the larger outline count too. The clock tree and hold repair are still to come. At a few hundred clock buffers and a thousand or more hold buffers, 8 tables land nearest 48,000 (about 47,500), and 7 tables would land near 46,000. `NUM_TAGGED_TABLES` is therefore set to 8, which gives 20 SRAM macros, a provider field of 4 bits and a metadata width of 231 bits. The floorplan script placed the 8-table block in its five-bank columns without a change (the case of the review's DR10).
+At a few hundred clock buffers and about a thousand hold buffers, 8 tables seemed nearest 48,000, and the count was set to 8 (commit 25bbddf).
 
-The only failing endpoint at 8 tables was one path from the thread-0 key registers to an output register, 42 ps short, within the 62 ps that placement may miss by. The figures above are the flow's own report (`build/itp/reports/place.txt`), read at the slow corner with 40 ps uncertainty and 5% derates, before extraction.
+Second pass, through the clock tree with setup and hold repair at both corners (RTL of commit ef7891a, with the flow and clock tree stage as they stood just before commit abee258, 3 threads each for 6 and 7 tables and 8 threads for 8 tables):
+
+=============  ======================  ============  ===============  ===============
+Tagged tables  Instances after the     Buffers       Utilisation      Worst setup
+               tree and hold repair                                   slack, SS
+=============  ======================  ============  ===============  ===============
+6              45,872                  7,716         62.0%            -81.5 ps
+7              48,331                  8,218         62.0%            +5.1 ps
+8              51,395                  9,717         61.9%            +12.2 ps
+=============  ======================  ============  ===============  ===============
+
+Hold repair added about 3,500 buffers at 8 tables, three times the first estimate, mostly on the scan-input pins of flops whose clocks arrive far apart. With the tree and hold buffers counted, 7 tables land nearest 48,000 (48,331), so `NUM_TAGGED_TABLES` is 7. The block then has 18 SRAM macros, a provider field of 3 bits and a metadata width of 203 bits. The floorplan script placed all three counts in their columns without a change, which covers the review's DR10 for 6 to 8 tables.
+
+The figures are the flow's own reports (`build/itp/reports/place.txt` and `clock_tree.txt`), at the slow corner with 40 ps uncertainty and 5% derates, before extraction. The slack of the 6-table tree run is worse than at 7 tables because the two runs differ in placement, not because of the table count. It was not investigated.
