@@ -733,8 +733,9 @@ module itp_tb;
     fabric_in_reset = 0;
     fabric_release_edge = hclk_edges;
     shadow_reset();
+    // the fabric commits its reset values on its own, so once STATUS[0] reads clear the core must use them
     commit_state = 2;
-    commit_version = -1;
+    commit_version = model.config_high;
     commit_edge = hclk_edges;
     debug_state = 0;
     debug_error_flag = 0;
@@ -938,8 +939,7 @@ module itp_tb;
         model.check(data[0], "STATUS[0] clear right after a commit");
       if (commit_state == 0)
         model.check(!data[0], "STATUS[0] set with no commit open");
-      if (commit_state != 0 && !data[0] && (commit_version >= 0 || hclk_edges - fabric_release_edge > 16)
-          && cycle > commit_quiet_cycle) begin
+      if (commit_state != 0 && !data[0] && hclk_edges - fabric_release_edge > 16 && cycle > commit_quiet_cycle) begin
         if (commit_version >= 0)
           model.settle(commit_version);
         commit_state = 0;
@@ -1273,13 +1273,18 @@ module itp_tb;
     wait_cycles(1500);
     model.check(retire_stalled_seen, "retire_ready never fell under retire pressure");
 
-    // eight updates queued, then lookups alone
+    // debug reads of bank 1 can only be forced, then eight updates queued under lookups alone
     drain();
     quiet();
     fetch_percent = 100;
     wait_cycles(12);
+    for (int k = 0; k < 2; k++) begin
+      debug_check(N - k, 256 + $urandom_range(255, 0), 0);
+      model.check(debug_end_cycle - debug_start_cycle <= 40 && last_accept_cycle[0] >= debug_end_cycle - 2,
+                  $sformatf("debug read under continuous lookups took %0d cycles, last lookup in cycle %0d of %0d", debug_end_cycle - debug_start_cycle, last_accept_cycle[0], debug_end_cycle));
+    end
     retire_count(8);
-    wait_cycles(150);
+    wait_cycles(100);
     quiet();
     drain();
     settle_writes();
@@ -1326,6 +1331,45 @@ module itp_tb;
     model.check(debug_data == tagged_word, "retire with no slot in use wrote table 1");
   endtask
 
+  function automatic lookup_record find_record(int thread, address_t pc);
+    foreach (model.threads[thread].retire_queue[k])
+      if (model.threads[thread].retire_queue[k].pc == pc)
+        return model.threads[thread].retire_queue[k];
+    return null;
+  endfunction
+
+  // a flush of a younger call restores the entry that its push overwrote, and a later repair of an
+  // older slot with a deeper stack brings that entry back into view
+  task automatic nested_repair(int thread);
+    address_t pcs [7];
+    int kinds [7];
+    lookup_record older;
+    lookup_record call;
+    quiet();
+    drain();
+    retire_percent = 0;
+    kinds = '{1, 1, 0, 3, 3, 1, 0};
+    foreach (pcs[k]) begin
+      pcs[k] = random_address();
+      request(thread, kinds[k], pcs[k]);
+    end
+    wait_requests();
+    wait_cycles(10);
+    older = find_record(thread, pcs[2]);
+    call = find_record(thread, pcs[5]);
+    if (older == null || call == null)
+      stop_bench("nested repair lookups not transferred");
+    resolve_now(thread, 1, 0, call.slot, random_address(), random_address());
+    older.resolved = 1;
+    older.truth = random_address();
+    resolve_now(thread, 0, 0, older.slot, older.pc, older.truth);
+    for (int k = 0; k < 3; k++)
+      request(thread, 3, random_address());
+    wait_requests();
+    wait_cycles(10);
+    drain();
+  endtask
+
   task automatic test_repair();
     lookup_record record;
     power_up(4);
@@ -1351,6 +1395,8 @@ module itp_tb;
       end
       wait_cycles(6);
     end
+    for (int k = 0; k < 6; k++)
+      nested_repair(k % 2);
     traffic(100, 90, 30, 8, 100);
     wait_cycles(800);
   endtask
