@@ -334,7 +334,7 @@ package itp_model_pkg;
         fail(message);
     endfunction
 
-    // core reset clears everything the core holds; the configuration comes back from the hold register
+    // core reset clears everything the core holds, and the configuration comes back from the hold register
     function void core_reset();
       foreach (threads[t])
         threads[t].clear();
@@ -838,7 +838,7 @@ package itp_model_pkg;
       if (!ready)
         return;
 
-      // transfer; discarded lookups ahead of it are gone
+      // transfer, dropping the discarded lookups ahead of it
       for (int k = 0; k < position; k++)
         in_flight[k].dropped = 1;
       for (int k = position + 1; k < in_flight.size(); k++)

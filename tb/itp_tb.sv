@@ -283,7 +283,7 @@ module itp_tb;
         commit_quiet_cycle = cycle + 300;
       end
       reset_edges++;
-      // readies fall as soon as rst_n does; the power-up reset is judged from its second edge
+      // readies fall as soon as rst_n does, but the power-up reset is judged from its second edge
       if (reset_edges >= 2 || core_resets > 1)
         model.check(fetch_ready == 2'b00 && !resolve_ready && !retire_ready,
                     $sformatf("ready high in edge %0d of a core reset (fetch %b resolve %b retire %b)",
@@ -1874,7 +1874,7 @@ module itp_tb;
     ahb_run();
     wait_cycles(400);
 
-    // fabric reset alone in mid-traffic; the first access is in its first hclk cycle
+    // fabric reset alone in mid-traffic, with an access in its first hclk cycle
     write_config(3'h7, 9'h1ff, 1);
     wait_cycles(100);
     fabric_reset_pulse(0.9);

@@ -1,0 +1,128 @@
+Zephyr-ITP verification
+=======================
+
+The block is verified by one self-checking testbench, `itp_tb` in `tb/itp_tb.sv`, which plays the core and the fabric at every port of `itp` and compares what it sees with a transaction-level reference model, `itp_model` in `tb/itp_model.sv`. The model is written from the specification and the interface specification alone. It takes nothing from the RTL but the port list and the table count `NUM_TAGGED_TABLES`, so the bench follows the RTL from 5 to 8 tables.
+
+Testbench
+---------
+
+The core clock takes its period from `+period_ns`. The fabric clock runs at twice that period plus 0.3%, so its phase against `clk` moves by about 7.5 ps every `hclk` cycle and every phase is met within a few hundred cycles. The core side is driven at the falling edge of `clk` and sampled at the rising edge. The AHB master is pipelined, holds the address phase through wait states and continues after an ERROR response, and `hready` is tied to `hreadyout` as for a single slave.
+
+The core agent presents lookups from a small program of branch sites per thread, either drawn at random or run as a loop of two passes through one path that differ only 17 branches back, so that only the 64-bit history tells them apart and training climbs to the last table. It picks the ready thread when both request in every cycle, retires every transferred prediction of a thread in slot order, and raises mispredicts of wrong predictions and flushes of allocated, next and unallocated slots. Each knob (request rate, `pred_ready` rate or a forced level, retire rate, resolve rates) is set by the run. Directed requests, resolves and retires are queued by the run and presented until they are accepted.
+
+Every run begins with both resets asserted and judges no output until the reset has acted. It ends by draining every lookup and retiring every prediction, then prints its counters, the number of checks and a last line `BENCH PASS`. The first mismatch prints `BENCH FAIL` with the cycle and the reason, calls `$error` and ends the run. A run that reaches 60,000 cycles, a thread that is not ready for 40 cycles with free slots and credits, and a lookup whose prediction is not presented within 24 cycles also fail.
+
+Reference model
+---------------
+
+The model holds for each thread the return-address stack, stack pointer, path history, checkpoint slots with the next slot, the oldest slot and the count in use, and for the block the table words, the region table with its replacement pointer and every committed configuration. Slot allocation, retire and resolve decisions are made at the edge where the transfer is accepted, in the order the conflict rules give: retire, then lookup, then resolve. A resolve marks its discarded lookups at once and leaves the repair in the thread's event list.
+
+Key state advances in acceptance order. A lookup is processed when its prediction transfers, because the history update needs `pred_target`, which the port shows. A discarded lookup that never transfers still writes its checkpoint and changes the stack in stage A, as the RTL must, and its history is marked unknown until the repair restores it. The stack fold, indices and tags are computed from the formulas of the specification, so the checkpoint contents and the restored state are checked through the metadata of the lookups that follow.
+
+Exact and allowed-set checks
+----------------------------
+
+Most checks are exact. Where the specification lets the outcome depend on timing the bench does not see, the model builds the set of allowed outcomes and accepts any member. It never widens a set beyond what the interface specification allows.
+
+===========================================  ===========  ========================================================================
+Check                                        Kind         Rule
+===========================================  ===========  ========================================================================
+`fetch_ready`, `resolve_ready` high          exact        only under the conditions of the lookup and repair sections
+readies after `rst_n`                        exact        low in reset and for 256 cycles after it, all risen by cycle 264
+`pred_thread`, `pred_ckpt`, order            exact        acceptance order, a discarded slot only in cycles n and n + 1
+held prediction                              exact        `pred_valid` and every field stable until transfer or discard
+latency                                      exact        at least 4 cycles, at most 5 in the workload window
+indices, tags, base index in `pred_meta`     exact        within the configurations that may be loaded (see below)
+provider field                               exact        highest tagged hit in the metadata
+return target and `pred_hit` of kinds 1, 3   exact        stack top before the pop, zero for a direct call
+table hit, useful bit, confidence, target    allowed set  every candidate word of an entry with a pending write, or a miss
+configuration of a lookup                    allowed set  committed versions between the last settled and the newest
+debug read data                              allowed set  entry words whose write window overlaps the read
+debug read under continuous lookups          exact        STATUS[1] clear within 40 cycles of the command (20 for the read itself)
+AHB response and register read data          exact        register table, errors and reset values
+===========================================  ===========  ========================================================================
+
+A training write of an update accepted in cycle m is pending from cycle m + 2 to m + 2 + 17 (u + 1), with u the number of earlier updates whose windows are still open, at most seven. A lookup whose stage A falls in that window may see the entry before or after each pending write, and may see the table as a miss when any write or debug read of that table is pending, because a forced access takes the bank. Outside every window the entry is exact. The region table is exact, because a lookup accepted in cycle m - 1 or later sees the replacement of an update accepted in cycle m.
+
+A commit adds a configuration version. A lookup may use any version from the one last known to be loaded to the newest committed, and versions never go back, so a lookup that mixes two configurations or uses a seed written after its commit fails. A version is known to be loaded when STATUS[0] reads clear after its commit. A core reset loads the last committed version. A fabric reset adds the reset configuration as a version, and it is taken as loaded when STATUS[0] reads clear more than 16 `hclk` cycles after the release, because the fabric commits it on its own.
+
+Runs
+----
+
+Each run is one plusarg in `design.json`. The ten runs take under 10 s together in Verilator.
+
+=============  ====================================================================  ==================  ============
+Run            Checks                                                                Covers              Kind
+=============  ====================================================================  ==================  ============
+`lookup`       every kind on empty tables, a call chain of 40 past the 32-entry      lookup, prediction  exact and
+               stack and 80 returns, training from random sites, a loop that only                        allowed set
+               the longest history predicts (hits up to the last table), global,
+               thread and table enables and random seeds
+`retire`       retire queue pressure with every write forced (`retire_ready` must    retire, training,   exact and
+               fall), eight updates drained under continuous lookups, written        DR8 (bank rule)     allowed set
+               entries and the region table through debug reads, hits from the
+               trained entries, a retire with no slot in use changes nothing
+`repair`       mispredicts and flushes with a request of the repaired thread in      DR1, resolve        exact
+               every cycle after each resolve, resolves of lookups still in flight
+               for every kind
+`flush`        at least 400 flushes and 60 mispredicts mixed, both threads still     DR3                 exact
+               accepted afterwards
+`exhaust`      each thread stops at 63 in use, a mispredict of the youngest slot     DR6                 exact
+               at the limit, a flush of the next slot is a no-op, one retire makes
+               room for exactly one request, a flush of the oldest slot frees all
+`stall`        `pred_ready` low for 1 to 6 cycles at 10 offsets of the alternation,  DR2, DR5            exact
+               low at a resolve with the held prediction discarded and released in
+               cycle n, n + 1 or n + 2, a flush of the youngest keeping older
+               lookups, random stalls with resolves
+`ahb`          reset values, a read right after a write to every register,           DR4, configuration  exact and
+               pipelined transfers, every ERROR case, idle, busy and unselected      registers           allowed set
+               transfers, 120 commits each followed by a seed write at a moving
+               phase of `hclk` against `clk`
+`debug`        debug reads during the table clear end with the error flag, every     DR7, DR8, debug     exact and
+               base entry empty after the clear, `rst_n` in each of 40 cycles of a   reads               allowed set
+               debug read (right data or the error flag), reads under traffic, of
+               trained entries, of the region table and of invalid tables
+`reset`        both resets at their minimum lengths from a random start, each       resets              exact and
+               alone in mid-traffic and both together, transfers in the first                            allowed set
+               cycle after each reset, `rst_n` in each of 16 cycles of a commit,
+               `hresetn` in each of 16 cycles of a commit (one whole
+               configuration) and of 24 cycles of a debug read (no stale result)
+`workload`     the long-history loop, sustained traffic with retires, mispredicts,   DR2, DR9,           exact and
+               flushes, a commit and debug reads, a window of 1,200 cycles           throughput, power   allowed set
+               measuring lookups per cycle and latency                               activity
+=============  ====================================================================  ==================  ============
+
+The `reset` run adds `+verilator+rand+reset+2`, so every flop and SRAM word starts random. The workload window begins from a drained state with a call-heavy mix (40% direct calls, 40% returns, 20% indirect branches), with both threads requesting in every cycle, `pred_ready` high and no resolve. It prints `FIGURE lookups_per_cycle` (lookups accepted over the cycles from the first to the last acceptance) and `FIGURE max_latency_cycles` (acceptance edge to transfer edge), and fails below 1.0 or above 5.
+
+Running
+-------
+
+The bench is built with `verilator --binary --timing` over the files of `design.json`, the two SRAM models in `models/` and the kit's clock-gate cell, and each run is started as `bench +test=NAME +period_ns=1.25`. `signoff run signoff/itp.toml --only lock,design,bench` builds and runs all of them. `+seed=N` draws another stimulus for any run.
+
+Results
+-------
+
+The figures below are from the RTL at seven tagged tables, built with Verilator 5.046. Every run also passes with `+seed=5 +verilator+rand+reset+2` and `+seed=9 +verilator+rand+reset+1`, which change the stimulus and start every flop and SRAM word random or at one.
+
+=============  ======  =======  ======  ========
+Run            Cycles  Lookups  Checks  Result
+=============  ======  =======  ======  ========
+`lookup`        7,688    4,882  36,830  pass
+`retire`        5,390    1,338  19,531  pass
+`repair`        5,185    2,901  20,205  pass
+`flush`        10,367    3,132  23,969  pass
+`exhaust`       2,658    1,327  10,446  pass
+`stall`         3,720    2,124  17,402  pass
+`ahb`           6,627    5,110  37,559  pass
+`debug`        19,394    2,486  57,342  pass
+`reset`        14,804    6,613  61,359  pass
+`workload`      6,930    4,420  32,669  pass
+=============  ======  =======  ======  ========
+
+The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. `signoff run signoff/itp.toml --only lock,design,bench` passes on the RTL at seven tables, with 0.8 s of simulation for all ten runs. With coverage and mutants added it passed on the RTL at eight tables, with nothing left uncovered and four mutant survivors. The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
+
+Two faults were found in the RTL against the specification and are fixed. A base-table write of a correct prediction set the useful bit, which base entries must leave at zero (seen by the `debug` run as a debug read of a base entry returning bit 18 set). A retire of a thread with no slot in use trained the tables, where it must change nothing (seen by the `retire` run as a base entry written by such a retire).
+
+Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair.
+
+Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both remain as mutant survivors. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
