@@ -25,8 +25,8 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree ci-flow clean-itp
-all: clock_tree
+.PHONY: all tech synth floorplan global_place place clock_tree global_route detail_route finish ci-flow clean-itp picture
+all: finish
 
 tech:
 	@mkdir -p $(TECH_DIR)
@@ -61,6 +61,31 @@ clock_tree: place
 	@$(STAGE) clock_tree $(BUILD_DIR)/clock_tree.odb "" flow/clock_tree.tcl flow/reports.tcl \
 	  flow/checks.tcl flow/scan.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/placed.odb -- \
 	  $(OPENROAD) flow/clock_tree.tcl
+
+global_route: clock_tree
+	@$(STAGE) global_route $(BUILD_DIR)/global_route.odb "" flow/global_route.tcl flow/reports.tcl \
+	  flow/checks.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/clock_tree.odb -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) detail_route $(BUILD_DIR)/routed.odb "" flow/detail_route.tcl $(COMMON) \
+	  $(BUILD_DIR)/global_route.odb -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+finish: detail_route
+	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
+	  $(BUILD_DIR)/routed.odb -- \
+	  $(OPENROAD) flow/finish.tcl
+	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
+	  $(PIN) flow/gds.sh $(BUILD_DIR)
+
+picture: runs/placed.png
+
+# a small picture of the placement for the README
+runs/placed.png: $(BUILD_DIR)/placed.odb flow/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	convert $(BUILD_DIR)/reports/placed_full.png -resize 560x -colors 64 $@
 
 # CI: through global placement, then the constraint and legality findings of that run
 ci-flow: global_place
