@@ -222,4 +222,22 @@ Only two kinds of signal cross between the domains: single-bit requests and ackn
 Floorplan
 ---------
 
-The floorplan and its derivation are given in the floorplan section of the implementation notes, which the flow scripts follow.
+The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. At seven tables the synthesised cells take 5,074 um2 (ABC's buffers left out, as the floorplan removes them) and the eighteen macros 11,958 um2, so the core is 142.56 um wide and 213.84 um high (30,485 um2, 55.9%).
+
+The macros stand upright because their pins all lie on one long edge, on M4, which runs horizontally. They form four columns, each facing a logic spine with its pin edge, and the columns stand back to back in pairs:
+
+==========  =================  ===========================================================
+From west   Orientation        Content
+==========  =================  ===========================================================
+S1          logic spine        port logic: fetch stage, prediction queue, resolve, stacks
+C1          R0 (pins west)     checkpoint macro, then whole tables in order
+C2          MY (pins east)     the other checkpoint macro, then the next tables
+S2          logic spine        hash, histories and folds, select, compares of C2 and C3
+C3          R0 (pins west)     the next tables
+C4          MY (pins east)     the last tables
+S3          logic spine        compares and write ports of C4, at least 14 um wide
+==========  =================  ===========================================================
+
+The floorplan script fills the columns from the table count, each as full as the core height allows, with a table's two banks one above the other. At eight tables one table is split over a back-to-back pair. The spines share the remaining width as 30:24:14, with S3 never under 14 um. No channel under 14 um holds cells, because rows that short beside a macro get no tap.
+
+Fetch pins take the north third of the west edge, prediction pins the middle third and resolve pins the south third, with the clock and core reset on the west edge too. Retire pins are on the south edge and the AHB-Lite and scan pins on the north edge. West and east pins are on M4 and M6, north and south pins on M5 and M7. Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps that also cross the macros' M4 supply pins, M6 and M7 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
