@@ -91,21 +91,21 @@ Configuration registers
 
 The AHB-Lite slave decodes `haddr[11:0]`. Only word transfers (`hsize` = 2) to word-aligned addresses are accepted. Every access completes without wait states with an OKAY response, except those listed under errors.
 
-==========  ===================  =====  ====================================================  ==================
-Offset      Register             Access Fields                                                Reset
-==========  ===================  =====  ====================================================  ==================
-0x000       CONTROL              RW     [0] global enable, [1] thread 0 enable,               0x7
-                                        [2] thread 1 enable
-0x004       TABLE_ENABLE         RW     [N:0] enable of table k in bit k (0 is the base)      all N + 1 bits set
-0x008       COMMIT               W      any write starts a commit; reads as zero              
-0x00C       STATUS               R      [0] commit busy, [1] debug busy, [2] debug error,     0
-                                        [3] core ready
-0x010       DEBUG_COMMAND        RW     [3:0] table (0 to N, or 15 for the region table),     0
-                                        [12:4] index; a write starts a debug read
-0x014       DEBUG_DATA_LOW       R      bits [31:0] of the last entry read                    not reset
-0x018       DEBUG_DATA_HIGH      R      bits [63:32] of the last entry read                   not reset
-0x040+4k    SEED_k, k = 0 to N   RW     hash seed of table k                                  0
-==========  ===================  =====  ====================================================  ==================
+==========  ===================  ======  ====================================================  ==================
+Offset      Register             Access  Fields                                                Reset
+==========  ===================  ======  ====================================================  ==================
+0x000       CONTROL              RW      [0] global enable, [1] thread 0 enable,               0x7
+                                         [2] thread 1 enable
+0x004       TABLE_ENABLE         RW      [N:0] enable of table k in bit k (0 is the base)      all N + 1 bits set
+0x008       COMMIT               W       any write starts a commit; reads as zero              
+0x00C       STATUS               R       [0] commit busy, [1] debug busy, [2] debug error,     0
+                                         [3] core ready
+0x010       DEBUG_COMMAND        RW      [3:0] table (0 to N, or 15 for the region table),     0
+                                         [12:4] index; a write starts a debug read
+0x014       DEBUG_DATA_LOW       R       bits [31:0] of the last entry read                    not reset
+0x018       DEBUG_DATA_HIGH      R       bits [63:32] of the last entry read                   not reset
+0x040+4k    SEED_k, k = 0 to N   RW      hash seed of table k                                  0
+==========  ===================  ======  ====================================================  ==================
 
 Undefined register bits read as zero. A read in the cycle after a write to the same register returns the written value.
 

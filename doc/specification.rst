@@ -108,17 +108,17 @@ Metadata
 
 Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The metadata is computed the same way for every kind.
 
-==========================  ================  =================================================
-Bits                        Field             Content
-==========================  ================  =================================================
-[27(i-1) +: 9]              index of table i  the index computed above
-[27(i-1) + 9 +: 16]         tag of table i    the tag computed above
-[27(i-1) + 25]              hit of table i    table i hit
-[27(i-1) + 26]              useful of table i useful bit of the entry read (zero if taken)
-[27N +: 9]                  base index        the base index
-[27N + 9 +: 2]              confidence        confidence of the provider's entry, zero if no hit
-[27N + 11 +: P]             provider          0 for the base table, else the table number
-==========================  ================  =================================================
+==========================  ==================  =================================================
+Bits                        Field               Content
+==========================  ==================  =================================================
+[27(i-1) +: 9]              index of table i    the index computed above
+[27(i-1) + 9 +: 16]         tag of table i      the tag computed above
+[27(i-1) + 25]              hit of table i      table i hit
+[27(i-1) + 26]              useful of table i   useful bit of the entry read (zero if taken)
+[27N +: 9]                  base index          the base index
+[27N + 9 +: 2]              confidence          confidence of the provider's entry, zero if no hit
+[27N + 11 +: P]             provider            0 for the base table, else the table number
+==========================  ==================  =================================================
 
 Training
 ~~~~~~~~
@@ -209,13 +209,13 @@ Module               Function
 Clocking and resets
 -------------------
 
-=============  ===========  ===================  ============================================
-Clock          Port         Period               Domain
-=============  ===========  ===================  ============================================
-core           `clk`        1.25 ns              everything but the AHB slave
-fabric         `hclk`       2.5 ns, asynchronous `itp_ahb` and the fabric half of the handshakes
-scan shift     both         10 ns, in phase      every scan flop, mode `shift`
-=============  ===========  ===================  ============================================
+=============  ===========  ======================  ============================================
+Clock          Port         Period                  Domain
+=============  ===========  ======================  ============================================
+core           `clk`        1.25 ns                 everything but the AHB slave
+fabric         `hclk`       2.5 ns, asynchronous    `itp_ahb` and the fabric half of the handshakes
+scan shift     both         10 ns, in phase         every scan flop, mode `shift`
+=============  ===========  ======================  ============================================
 
 Only two kinds of signal cross between the domains: single-bit requests and acknowledges through `itp_sync`, and hold registers that are stable while the request that qualifies them is high. The interface specification gives the resets.
 
@@ -227,7 +227,7 @@ The block is a 3:2 rectangle with its long edge west, facing fetch. Its core are
 The macros stand upright because their pins all lie on one long edge, on M4, which runs horizontally. They form four columns, each facing a logic spine with its pin edge, and the columns stand back to back in pairs:
 
 ==========  =================  ===========================================================
-From west   Orientation        Content
+From west   Orientation        Content (the placer is not fenced, so logic follows its connections)
 ==========  =================  ===========================================================
 S1          logic spine        port logic: fetch stage, prediction queue, resolve, stacks
 C1          R0 (pins west)     checkpoint macro, then whole tables in order
