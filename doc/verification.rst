@@ -119,10 +119,19 @@ Run            Cycles  Lookups  Checks  Result
 `workload`      6,930    4,420  32,669  pass
 =============  ======  =======  ======  ========
 
-The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. `signoff run signoff/itp.toml --only lock,design,bench` passes on the RTL at seven tables, with 0.8 s of simulation for all ten runs. With coverage and mutants added it passed on the RTL at eight tables, with nothing left uncovered and four mutant survivors. The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
+The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. `signoff run signoff/itp.toml --only lock,design,bench,coverage,mutants` passes on the RTL at seven tables, with 0.8 s of simulation for all ten runs.
+
+=============================  =========================
+Sign-off figure                Value
+=============================  =========================
+line coverage                  586 of 586
+branch coverage                205 of 205
+mutants caught, all            29 of 30
+mutants caught, control        19 of 20
+=============================  ========================= The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
 
 Two faults were found in the RTL against the specification and are fixed. A base-table write of a correct prediction set the useful bit, which base entries must leave at zero (seen by the `debug` run as a debug read of a base entry returning bit 18 set). A retire of a thread with no slot in use trained the tables, where it must change nothing (seen by the `retire` run as a base entry written by such a retire).
 
 Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair.
 
-Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both remain as mutant survivors. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
+Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. The second was a survivor at eight tables and is caught at seven, while the first remains one. The other survivor at seven tables holds the write enable of a checkpoint SRAM high, which writes a slot that no live lookup owns. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
