@@ -134,4 +134,4 @@ Two faults were found in the RTL against the specification and are fixed. A base
 
 Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair.
 
-Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. The second was a survivor at eight tables and is caught at seven, while the first remains one. The other survivor at seven tables holds the write enable of a checkpoint SRAM high, which writes a slot that no live lookup owns. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
+Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both were survivors in the run at eight tables, and the first is again one at seven. The other survivor at seven tables holds the write enable of the checkpoint stack SRAM high, which no run reveals. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
