@@ -82,7 +82,7 @@ Run            Checks                                                           
                base entry empty after the clear, `rst_n` in each of 40 cycles of a   reads               allowed set
                debug read (right data or the error flag), reads under traffic, of
                trained entries, of the region table and of invalid tables
-`reset`        both resets at their minimum lengths from a random start, each       resets              exact and
+`reset`        both resets at their minimum lengths from a random start, each        resets             exact and
                alone in mid-traffic and both together, transfers in the first                            allowed set
                cycle after each reset, `rst_n` in each of 16 cycles of a commit,
                `hresetn` in each of 16 cycles of a commit (one whole
