@@ -82,7 +82,7 @@ Run            Checks                                                           
                base entry empty after the clear, `rst_n` in each of 40 cycles of a   reads               allowed set
                debug read (right data or the error flag), reads under traffic, of
                trained entries, of the region table and of invalid tables
-`reset`        both resets at their minimum lengths from a random start, each        resets             exact and
+`reset`        both resets at their minimum lengths from a random start, each        resets              exact and
                alone in mid-traffic and both together, transfers in the first                            allowed set
                cycle after each reset, `rst_n` in each of 16 cycles of a commit,
                `hresetn` in each of 16 cycles of a commit (one whole
@@ -128,7 +128,9 @@ line coverage                  586 of 586
 branch coverage                205 of 205
 mutants caught, all            29 of 30
 mutants caught, control        19 of 20
-=============================  ========================= The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
+=============================  =========================
+
+The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
 
 Two faults were found in the RTL against the specification and are fixed. A base-table write of a correct prediction set the useful bit, which base entries must leave at zero (seen by the `debug` run as a debug read of a base entry returning bit 18 set). A retire of a thread with no slot in use trained the tables, where it must change nothing (seen by the `retire` run as a base entry written by such a retire).
 
