@@ -20,8 +20,11 @@ foreach inst [$block getInsts] {
 # M5 at 19 ohm/um, where the kit's clock estimate takes 51
 set_wire_rc -clock -layer M5
 # no dummy loads: the builder looks for an SLVT inverter without its LEF view (CTS-0118)
+# obstruction-aware, short clusters and wires: without them the level-4 buffers were pushed
+# off the macro columns into S2 and drove leaves 60 um away, 400 ps late after global route
 clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(clock_buffers) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -obstruction_aware -balance_levels -sink_clustering_max_diameter 40 -distance_between_buffers 40
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -85,7 +88,7 @@ dict for {inst net} $sram_clocks {
     lassign $tap iterm arrival x y
     if {[dict exists $used $iterm]} continue
     set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 1.0 * $distance}]
+    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 2.0 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $iterm]
     }
