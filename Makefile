@@ -11,7 +11,7 @@ MACROS = fakeram_256x64 fakeram7_128x64
 SYNTH_PERIOD_NS = 1.25
 
 # the RTL list that design.json names, else every file with the package first
-RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/itp_pkg.sv $(filter-out rtl/itp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
