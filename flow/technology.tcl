@@ -1,7 +1,4 @@
-# Writes build/tech/tech.tcl and build/tech/rc.tcl from the installed ASAP7
-# platform. Run by make inside openroad, so that cell classes come from the
-# LEF views rather than from name lists.
-
+# cell classes come from the LEF views, so this runs inside openroad
 set platform $::env(PLATFORM_DIR)
 set out_dir $::env(TECH_DIR)
 file mkdir $out_dir
