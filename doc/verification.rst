@@ -137,3 +137,44 @@ Two faults were found in the RTL against the specification and are fixed. A base
 Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair.
 
 Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both were survivors in the run at eight tables, and the first is again one at seven. The other survivor at seven tables holds the write enable of the checkpoint stack SRAM high, which no run reveals. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
+
+Scan shift simulation
+---------------------
+
+The scan shift run shifts every chain of the gate-level netlist in Icarus Verilog and compares each bit that leaves `scan_out`. It reads the netlist given by `NETLIST` (by default `build/itp/final.v`), the kit's cell models with the LVT and SLVT cells mapped onto the RVT models in the build folder, and the two SRAM models in `models/`.
+
+The chains are taken from the netlist alone. `scripts/scan_shift_trace.py` follows chain k from `scan_in[k]` through the SI pin and QN output of each SDFH flop and the D pin and Q output of any lockup latch to `scan_out[k]`. It passes through buffers and inverters, and at the port through a buffer or through an AND gate whose other input comes from `scan_en`. The length of a chain is its number of scan flops, and its inversion is the parity of the QN outputs and inverters along it. The trace fails when a chain breaks, forks, loops or ends at another port, when a scan flop is on no chain, and when a cell has no model. It lists every chain element by element, with the clock of each element, in `chains.txt` in the build folder.
+
+The testbench holds the block in shift mode as the shift-mode constraints and the integration notes (Clocks and resets) define it. The design has no test input other than `scan_en`, which also opens every clock gate through its SE pin.
+
+===================  ==================================================================
+Input                Value
+===================  ==================================================================
+`clk`, `hclk`        one 100 MHz tester clock on both ports, in phase
+`scan_en`            high from time zero
+`rst_n`, `hresetn`   high from time zero
+`scan_in[k]`         one bit per rising edge from a xorshift stream of chain k's own,
+                     changed while the clock is low
+every other input    low
+===================  ==================================================================
+
+The run lasts 2L + 64 rising edges, where L is the longest chain. Each `scan_out[k]` is sampled 1 ns before every rising edge. From edge L\ :sub:`k` + 1 on, where L\ :sub:`k` is the traced length of chain k, it must equal the bit that entered L\ :sub:`k` edges earlier, inverted when the chain's inversion is odd. Every chain therefore compares more bits than the longest chain holds, and every compared bit has passed through every flop of its chain. An unknown or high-impedance bit counts as a failure.
+
+The script prints one PASS or FAIL line per chain with its length, inversion and the numbers of compared, wrong and unknown bits, and a final verdict. It exits with 0 only when every chain passes. It also fails when the trace fails, when the compilation or the simulation fails or runs longer than `TIMEOUT` seconds (900 by default), and when a chain reports no result.
+
+The simulation has no timing. Every cell is zero-delay except the flops and latches, whose outputs take 100 ps in the build folder's copy of the models. This keeps the zero-delay clock tree from racing a flop's new output into the next flop at the same edge.
+
+The trace also prints NOTE lines for conditions that would stop or endanger a shift on silicon but that the zero-delay run cannot show. These are a change of clock along a chain without a lockup latch, a lockup latch that is not a DLL of the launching clock, a scan flop or clock gate whose SE is not driven from `scan_en`, a scan flop clocked from neither clock port, a chain that ends on a synchroniser's first stage, and a `scan_out` that is not gated by `scan_en` and so follows its chain in functional operation. Notes do not fail the check.
+
+==========================================  ===========================================================
+Command                                     What it does
+==========================================  ===========================================================
+`bash scripts/check_scan_shift.sh`          the shift run of `NETLIST`, built in `OUT` (by default
+                                            `build/checks/scan_shift`), about 3.5 minutes on one core
+`bash scripts/check_scan_shift_fails.sh`    both broken copies below, built in
+                                            `build/checks/scan_shift_case`
+==========================================  ===========================================================
+
+`tests/cases/break_scan_chain.sh` copies the netlist with one pin of the middle scan flop in netlist order tied low. With SE tied low the chain still traces whole, and the flop takes its functional input, so only the simulation can see the fault. With SI tied low the chain is cut in front of the flop. The negative script passes only when the first copy fails in simulation at the chain that holds the flop and at no other chain, and the second copy fails in the trace at that chain.
+
+The run does not cover the timing of the shift. Setup and hold in mode `shift`, the lockup latch and the skew between the `clk` and `hclk` trees are left to the static timing of that mode, and because both clocks are one ideal clock here, a missing or wrong lockup latch cannot fail the run. Capture with `scan_en` low, the functional paths into the flops, test patterns and their fault coverage are not run, nor is `scan_out` in functional operation. The SRAM macros and the two flops of the core reset synchroniser, which are set asynchronously, are on no chain and are not checked.

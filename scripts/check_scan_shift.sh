@@ -1,9 +1,6 @@
 #!/bin/bash
-# scan shift simulation of the gate-level netlist: every chain, traced from the netlist itself,
-# must carry a pseudo-random stream from scan_in[k] to scan_out[k] with every bit known and right.
-# NETLIST (default build/itp/final.v) is simulated in Icarus with the kit's cell models, the LVT and
-# SLVT cells mapped to the RVT models, and the project's SRAM models. Exit 0 only when every chain
-# passes.
+# scan shift run of the gate-level netlist in Icarus: every chain as traced must carry a
+# pseudo-random stream from scan_in to scan_out with every bit known and right
 set -u
 
 netlist=${NETLIST:-build/itp/final.v}
@@ -19,9 +16,9 @@ fail() {
 
 [ -s "$netlist" ] || fail "no netlist $netlist"
 
-# the kit models only its RVT cells; the LVT and SLVT cells behave the same. The simulation has no
-# timing, so a zero-delay clock tree could race a flop's output into the next flop at the same edge:
-# flops and latches take a 100 ps output delay in this copy, and every other cell stays zero-delay.
+# cell models, LVT and SLVT on the RVT models
+# flops and latches get a 100 ps output delay in this copy, so that the zero-delay clock tree
+# cannot race a flop's new output into the next flop at the same edge
 rm -f "$out"/models/*.v
 for file in "$cells"/asap7sc7p5t_*.v; do
   name=$(basename "$file" .v)
@@ -34,10 +31,12 @@ done
 for suffix in R L SL; do
   sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" "$cells/empty.v" > "$out/models/empty_$suffix.v"
 done
-delayed=$(grep -c 'buf #(0.1)' "$out/models/asap7sc7p5t_SEQ_RVT_TT_220101_L.v")
-[ "$delayed" -gt 0 ] || fail "no flop output found to delay in the sequential models"
+delayed=$(cat "$out"/models/*SEQ*.v | grep -c 'buf #(0.1) (QN\?, int_fwire_IQN\?)')
+undelayed=$(cat "$out"/models/*SEQ*.v | grep -c '^\s*buf (QN\?, int_fwire_IQN\?)')
+[ "$delayed" -gt 0 ] && [ "$undelayed" -eq 0 ] \
+  || fail "flop outputs in the sequential models: $delayed delayed, $undelayed left at zero delay"
 
-# the chains from the netlist, and the testbench for them
+# chains and testbench
 python3 scripts/scan_shift_trace.py "$netlist" "$out" "$out"/models/*.v models/*.v > "$out/trace.log" 2>&1
 code=$?
 grep -E '^(TRACE|NOTE|ERROR)' "$out/trace.log"
@@ -50,6 +49,7 @@ timeout "$limit" iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" \
 code=$?
 [ "$code" -eq 0 ] || fail "compile exit $code (see $out/compile.log)"
 
+# shift
 started=$SECONDS
 timeout "$limit" vvp -n "$out/scan_shift.vvp" > "$out/run.log" 2>&1
 code=$?
@@ -57,6 +57,7 @@ code=$?
 [ "$code" -eq 0 ] || fail "simulation exit $code (see $out/run.log)"
 grep -q '^SCAN-SHIFT DONE' "$out/run.log" || fail "simulation ended without its results (see $out/run.log)"
 
+# verdict by chain
 chains=$(grep -c '^TRACE chain ' "$out/trace.log")
 failed=0
 reported=0
@@ -73,7 +74,7 @@ done < <(grep '^SCAN-CHAIN ' "$out/run.log")
 
 [ "$reported" -eq "$chains" ] && [ "$chains" -gt 0 ] || fail "$reported chains reported, $chains traced"
 if [ "$failed" -eq 0 ]; then
-  echo "PASS scan_shift: $chains chains shift $(grep -o 'edges [0-9]*' "$out/run.log") in $((SECONDS - started)) s ($netlist)"
+  echo "PASS scan_shift: all $chains chains, $(sed -n 's/^SCAN-SHIFT DONE edges //p' "$out/run.log") shift edges in $((SECONDS - started)) s ($netlist)"
   exit 0
 fi
 fail "$failed of $chains chains do not shift ($netlist)"
