@@ -138,6 +138,20 @@ Faults placed by hand in a copy of the RTL are caught: a debug read that is neve
 
 Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both were survivors in the run at eight tables, and the first is again one at seven. The other survivor at seven tables holds the write enable of the checkpoint stack SRAM high, which no run reveals. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
 
+Coverage
+~~~~~~~~
+
+The sign-off coverage check runs in CI beside the bench and the mutants. It counts the lines and branches (both arms of every if and ?:, every case item) of each RTL module reached by all runs together, a module's instances as one, and requires 90% of each.
+
+=============  =====================  =====
+Figure         Covered                Bar
+=============  =====================  =====
+lines          586 of 586 (100%)      90%
+branches       205 of 205 (100%)      90%
+=============  =====================  =====
+
+These figures are from `signoff run signoff/itp.toml -j 4 --only coverage` on commit 374ec10 with its ten runs, which took 777 s on 4 cores, most of it building the bench with line coverage. The list of lines and branches not reached was empty, so no module is below 90% and the configuration needs no coverage exclusion.
+
 Scan shift simulation
 ---------------------
 
