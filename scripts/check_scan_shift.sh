@@ -6,7 +6,6 @@ set -u
 netlist=${NETLIST:-build/itp/final.v}
 out=${OUT:-build/checks/scan_shift}
 limit=${TIMEOUT:-900}
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$out/models"
 
 fail() {
@@ -15,6 +14,8 @@ fail() {
 }
 
 [ -s "$netlist" ] || fail "no netlist $netlist"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 # cell models, LVT and SLVT on the RVT models
 # flops and latches get a 100 ps output delay in this copy, so that the zero-delay clock tree
