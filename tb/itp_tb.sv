@@ -157,6 +157,7 @@ module itp_tb;
   // counters
   int lookups_accepted = 0;
   int retires_accepted = 0;
+  int last_retire_cycle = -1;
   int resolves_accepted = 0;
   int flushes_accepted = 0;
   int mispredicts_accepted = 0;
@@ -360,6 +361,7 @@ module itp_tb;
                  retire_meta[BASE_INDEX_LSB +: 9]);
       model.accept_retire(retire_thread, fabricated_retire ? null : retire_record, retire_kind, retire_mispredict, retire_target, retire_meta);
       retires_accepted++;
+      last_retire_cycle = cycle;
       if (retire_limit > 0)
         retire_limit--;
       if (fabricated_retire)
@@ -1370,6 +1372,40 @@ module itp_tb;
     drain();
   endtask
 
+  // a second resolve of a slot that a mispredict has already repaired reads the same checkpoint,
+  // after younger calls have moved the stack pointer
+  task automatic repeat_repair(int thread, bit flush, bit other_last);
+    address_t pcs [4];
+    int kinds [4];
+    lookup_record jump;
+    quiet();
+    drain();
+    retire_percent = 0;
+    kinds = '{1, 0, 1, 2};
+    foreach (pcs[k]) begin
+      pcs[k] = random_address();
+      request(thread, kinds[k], pcs[k]);
+    end
+    if (other_last)
+      request(1 - thread, 1, random_address());
+    wait_requests();
+    wait_cycles(10);
+    jump = find_record(thread, pcs[1]);
+    if (jump == null)
+      stop_bench("repeated repair lookups not transferred");
+    jump.resolved = 1;
+    jump.truth = random_address();
+    resolve_now(thread, 0, 0, jump.slot, jump.pc, jump.truth);
+    jump.truth = random_address();
+    resolve_now(thread, flush, 0, jump.slot, jump.pc, jump.truth);
+    for (int k = 0; k < 3; k++)
+      request(thread, 3, random_address());
+    request(thread, 0, random_address());
+    wait_requests();
+    wait_cycles(10);
+    drain();
+  endtask
+
   task automatic test_repair();
     lookup_record record;
     power_up(4);
@@ -1397,6 +1433,8 @@ module itp_tb;
     end
     for (int k = 0; k < 6; k++)
       nested_repair(k % 2);
+    for (int k = 0; k < 8; k++)
+      repeat_repair(k % 2, k % 4 >= 2, k >= 4);
     traffic(100, 90, 30, 8, 100);
     wait_cycles(800);
   endtask
@@ -1578,6 +1616,134 @@ module itp_tb;
     // random stalls with resolves
     traffic(100, 80, 15, 10, 45);
     wait_cycles(1500);
+  endtask
+
+  // one lookup of pc by thread 0, retired with the given target
+  task automatic train_step(address_t pc, address_t truth);
+    lookup_record record;
+    request(0, 0, pc);
+    wait_requests();
+    wait_cycles(8);
+    record = youngest_record(0);
+    if (record == null || record.pc != pc)
+      stop_bench("training lookup not transferred");
+    record.truth = truth;
+    retire_count(1);
+    settle_writes();
+  endtask
+
+  // both threads look up pc in every cycle, so every lookup reads the same bank of every table
+  task automatic stream(address_t pc, int count);
+    for (int k = 0; k < count; k++) begin
+      request(0, 0, pc);
+      request(1, 0, pc);
+    end
+  endtask
+
+  function automatic bit table_missed(lookup_record record, int table_number);
+    if (table_number == 0)
+      return meta_provider(record.meta) == 0 && meta_confidence(record.meta) == 0;
+    return !meta_hit(record.meta, table_number);
+  endfunction
+
+  // the access could only be forced, so exactly one lookup of the window sees the table as a miss
+  function automatic void check_taken(string what, int table_number, int first, int last);
+    int accepted [int];
+    int misses;
+    lookup_record record;
+    misses = 0;
+    for (int t = 0; t < 2; t++)
+      foreach (model.threads[t].retire_queue[k]) begin
+        record = model.threads[t].retire_queue[k];
+        if (record.accept_cycle >= first && record.accept_cycle <= last) begin
+          accepted[record.accept_cycle] = 1;
+          if (table_missed(record, table_number))
+            misses++;
+        end
+      end
+    model.check(accepted.num() == last - first + 1,
+                $sformatf("%s of table %0d: lookups in %0d of the %0d cycles %0d to %0d", what, table_number,
+                          accepted.num(), last - first + 1, first, last));
+    model.check(misses == 1, $sformatf("%s of table %0d: %0d lookups accepted in cycles %0d to %0d see the table as a miss, expected 1",
+                                       what, table_number, misses, first, last));
+  endfunction
+
+  // hits retire as correct, so the entries keep their tags and targets
+  task automatic retire_stream();
+    foreach (model.threads[0].retire_queue[k])
+      if (model.threads[0].retire_queue[k].hit)
+        model.threads[0].retire_queue[k].truth = model.threads[0].retire_queue[k].target;
+    foreach (model.threads[1].retire_queue[k])
+      if (model.threads[1].retire_queue[k].hit)
+        model.threads[1].retire_queue[k].truth = model.threads[1].retire_queue[k].target;
+    drain();
+    retire_percent = 0;
+    settle_writes();
+  endtask
+
+  task automatic test_force();
+    address_t pc;
+    address_t truth [9];
+    lookup_record record;
+    int first;
+    power_up(4);
+    wait_core_ready();
+    traffic(0, 0, 0, 0, 100);
+    pred_ready_force = 1;
+
+    // address and targets with bits [5:0] clear keep every history and stack fold at zero
+    pc = random_address();
+    pc[5:0] = 0;
+    for (int k = 0; k <= N; k++) begin
+      truth[k] = random_address();
+      truth[k][5:0] = 0;
+    end
+
+    // one entry at the same index in every table, climbing one table per mispredict
+    train_step(pc, truth[0]);
+    for (int j = 1; j < N; j++) begin
+      train_step(pc, truth[j - 1]);
+      train_step(pc, truth[j]);
+    end
+    train_step(pc, truth[N - 1]);
+    request(0, 0, pc);
+    wait_requests();
+    wait_cycles(8);
+    record = youngest_record(0);
+    if (record == null || meta_provider(record.meta) != N || !meta_useful(record.meta, N))
+      stop_bench("entry of the last table not trained");
+    retire_stream();
+
+    // tables above k disabled, so table k provides
+    for (int k = N; k >= 0; k--) begin
+      write_config(3'h7, 9'((1 << (k + 1)) - 1), 0);
+
+      // a correct retire rewrites the entry that every lookup reads
+      stream(pc, 30);
+      wait_cycles(8);
+      if (model.threads[0].retire_queue.size() == 0)
+        stop_bench("no prediction of the stream transferred");
+      record = model.threads[0].retire_queue[0];
+      record.truth = record.target;
+      retire_mask = 1;
+      retire_count(1);
+      retire_mask = 3;
+      first = last_retire_cycle + 1;
+      wait_requests();
+      wait_cycles(8);
+      check_taken("training write", k, first, first + 17);
+      retire_stream();
+
+      // a debug read of the same entry
+      stream(pc, 50);
+      wait_cycles(10);
+      debug_check(k, meta_index(record.meta, k), 0);
+      wait_requests();
+      wait_cycles(8);
+      check_taken("debug read", k, debug_start_cycle - 2, debug_end_cycle);
+      retire_stream();
+    end
+    write_config(3'h7, 9'h1ff, 0);
   endtask
 
   task automatic test_ahb();
@@ -2001,6 +2167,7 @@ module itp_tb;
       "debug": test_debug();
       "reset": test_reset();
       "workload": test_workload();
+      "force": test_force();
       default: stop_bench($sformatf("unknown test %s", test_name));
     endcase
   endtask
