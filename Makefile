@@ -25,7 +25,7 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree global_route detail_route finish ci-flow clean-itp picture
+.PHONY: all tech synth floorplan global_place place clock_tree global_route detail_route finish signoff ci-flow clean-itp picture
 all: finish
 
 tech:
@@ -79,13 +79,17 @@ finish: detail_route
 	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
 	  $(PIN) flow/gds.sh $(BUILD_DIR)
 
-picture: runs/placed.png
+# every stage, the sign-off run and the project's own checks on the finished block
+signoff: finish
+	THREADS=$(THREADS) $(PIN) scripts/signoff.sh
 
-# a small picture of the placement for the README
-runs/placed.png: $(BUILD_DIR)/placed.odb flow/picture.tcl
+picture: runs/placed.png runs/final.png
+
+# small pictures of the placement and the finished layout for the README
+runs/placed.png runs/final.png: runs/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
-	convert $(BUILD_DIR)/reports/placed_full.png -resize 560x -colors 64 $@
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) flow/picture.tcl
+	convert $(BUILD_DIR)/reports/$*_full.png -resize 560x -colors 64 $@
 
 # CI: through global placement, then the constraint and legality findings of that run
 ci-flow: global_place

@@ -17,14 +17,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# M5 at 19 ohm/um, where the kit's clock estimate takes 51
-set_wire_rc -clock -layer M5
+# M4 at 20 ohm/um, where the kit's clock estimate takes 51
+set_wire_rc -clock -layer M4
 # no dummy loads: the builder looks for an SLVT inverter without its LEF view (CTS-0118)
-# obstruction-aware, short clusters and wires: without them the level-4 buffers were pushed
-# off the macro columns into S2 and drove leaves 60 um away, 400 ps late after global route
+# obstruction-aware, with small clusters and short branches: routed, the longer branches of
+# the stock tree detoured round the macros and ran up to 160 ps late
 clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(clock_buffers) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -obstruction_aware -balance_levels -sink_clustering_max_diameter 40 -distance_between_buffers 40
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -obstruction_aware -balance_levels \
+  -sink_clustering_max_diameter 30 -sink_clustering_size 16 \
+  -distance_between_buffers 30 -branching_point_buffers_distance 20
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -70,6 +71,9 @@ set mean [mean_clock_arrival clk slow]
 set target [expr {$mean - $early}]
 set buffer_delay 25.0
 set wire_delay_per_um 0.5
+# each um of branch costs half a ps: at 2 ps the SRAMs of the deeper tree were clocked
+# at 387 to 418 ps, around the registers' mean of 412 ps
+set distance_cost 0.5
 set taps {}
 foreach tap [tree_taps [$block findNet clk]] {
   lassign [$tap getAvgXY] found x y
@@ -88,7 +92,7 @@ dict for {inst net} $sram_clocks {
     lassign $tap iterm arrival x y
     if {[dict exists $used $iterm]} continue
     set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 2.0 * $distance}]
+    set cost [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + $distance_cost * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $iterm]
     }
@@ -112,6 +116,16 @@ dict for {inst net} $sram_clocks {
   puts [format "  %-44s clock at %.1f ps" [$inst getName] [rise_arrival [$inst findITerm clk] slow]]
 }
 
+# repair against the routed tree: its nets are routed and read back as annotations,
+# and only the nets that repair changes fall back to the placement estimate; routing
+# by resistance took the spread of clock arrivals at SS from 180 to 104 ps
+lassign $::tech(signal_layers) bottom top
+lassign $::tech(clock_layers) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
+global_route -resistance_aware
+read_routed_parasitics clock_tree
+
 # setup and hold at both corners, with this stage's margins
 set margins [dict get $::tech(margins) clock_tree]
 repair_timing -setup -setup_margin [dict get $margins setup]
@@ -123,7 +137,6 @@ global_connect
 check_supplies
 
 write_db $::build/clock_tree.odb
-estimate_parasitics -placement
 report_stage clock_tree
 foreach corner $::tech(corners) {
   puts "$corner corner: [join [report_clock_arrivals $corner] "\n$corner corner: "]"

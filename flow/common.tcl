@@ -50,3 +50,13 @@ proc um {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db] getDbuPerMicron])}]
 }
+
+# parasitics of the global routes as annotations, so that repair in placement mode keeps them
+# for every net that it leaves alone; repair in global-routing mode stalled for over 40 minutes
+proc read_routed_parasitics {stage} {
+  estimate_parasitics -global_routing -spef_file $::build/$stage.spef
+  estimate_parasitics -placement
+  foreach corner $::tech(corners) {
+    read_spef -corner $corner $::build/${stage}_$corner.spef
+  }
+}

@@ -10,10 +10,10 @@ lassign $::tech(signal_layers) bottom top
 lassign $::tech(clock_layers) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
-global_route -congestion_report_file $::build/reports/congestion.rpt -verbose
+global_route -resistance_aware -congestion_report_file $::build/reports/congestion.rpt -verbose
 
-# repair on the routed estimate, then route the changes
-estimate_parasitics -global_routing
+# repair on the routed parasitics, then route the changes
+read_routed_parasitics global_route
 set margins [dict get $::tech(margins) route]
 global_route -start_incremental
 repair_design

@@ -8,7 +8,12 @@ estimate_parasitics -placement
 
 # a buffer at every switching port, then slew, capacitance and fan-out
 buffer_ports -inputs -outputs -buffer_cell $::tech(port_buffer)
+# case analysis holds scan_en, so buffer_ports and repair_design both leave it alone: it is
+# buffered by hand and released for the electrical repair, then held again for timing
+insert_buffer -net scan_en -buffer_cell $::tech(port_buffer) -buffer_name scan_en_buffer -net_name scan_en_buffered
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 set margin [dict get $::tech(margins) place setup]

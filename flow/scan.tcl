@@ -54,18 +54,32 @@ proc scan_swap {} {
   puts "scan: $swapped flops swapped for scan flops"
 }
 
-# a register fed straight from a register of the other clock
+# a register fed from a register of the other clock, directly or through one gate,
+# since synthesis folds the synchroniser's reset into a gate ahead of D
 proc is_synchroniser_first_stage {inst domains} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} {
-      return 1
+  set clock [dict get $domains $inst]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $domains $driver]} {
+          if {[dict get $domains $driver] ne $clock} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
     }
+    set nets $next
   }
   return 0
 }
@@ -124,7 +138,7 @@ proc scan_stitch {chains} {
       if {$previous_inst ne "" && [dict get $domains $inst] ne [dict get $domains $previous_inst]} {
         # the latch holds the launching flop's bit through its clock's high phase
         set latch [odb::dbInst_create $block [$db findMaster $::tech(lockup_latch)] "scan_lockup_$lockups"]
-        set latched [odb::dbNet_create $block "scan_lockup_$lockups"]
+        set latched [odb::dbNet_create $block "scan_latched_$lockups"]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
         [$latch findITerm Q] connect $latched
@@ -143,7 +157,8 @@ proc scan_stitch {chains} {
       set previous_inst $inst
     }
 
-    # the scan output loses its tie and is driven from the chain's last flop through a buffer
+    # the scan output loses its tie and is driven from the chain's last flop, gated by scan_en
+    # so that it holds still in functional mode
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     foreach iterm [$port_net getITerms] {
@@ -161,12 +176,13 @@ proc scan_stitch {chains} {
         }
       }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $::tech(port_buffer)] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [$block findNet scan_en]
+    [$gate findITerm Y] connect $port_net
     lassign [$previous_inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $members] flops"
   }
   puts "scan: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
@@ -194,7 +210,7 @@ proc trace_chain {chain} {
           set next [list flop $inst]
         } elseif {$master eq $::tech(lockup_latch) && $pin eq "D"} {
           set next [list latch $inst]
-        } elseif {[regexp {^(BUF|HB)} $master] && [string match scan_out_buffer* [$inst getName]]} {
+        } elseif {[string match scan_out_gate* [$inst getName]] && $pin eq "A"} {
           return [list $flops $latches $inst]
         } elseif {[regexp {^(BUF|HB)} $master]} {
           lappend pending [[$inst findITerm Y] getNet]
@@ -243,7 +259,7 @@ proc scan_restitch {chains} {
   set strip_width [expr {double([$die dx]) / (2 * $chains)}]
   set moved 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [trace_chain $chain] flops latches out_buffer
+    lassign [trace_chain $chain] flops latches out_gate
     set domains {}
     foreach inst $flops {
       dict set domains $inst [clock_port [$inst findITerm CLK]]
@@ -301,7 +317,7 @@ proc scan_restitch {chains} {
     foreach latch $latches {
       [$latch findITerm D] disconnect
     }
-    [$out_buffer findITerm A] disconnect
+    [$out_gate findITerm A] disconnect
 
     set previous [$block findNet "scan_in\[$chain\]"]
     set previous_inst ""
@@ -319,7 +335,7 @@ proc scan_restitch {chains} {
       set previous [[$inst findITerm QN] getNet]
       set previous_inst $inst
     }
-    [$out_buffer findITerm A] connect $previous
+    [$out_gate findITerm A] connect $previous
     incr moved [llength $order]
   }
   puts "scan: $moved flops restitched by clock leaf, [remove_dangling_buffers] buffers removed"

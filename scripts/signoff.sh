@@ -1,0 +1,36 @@
+#!/bin/bash
+# make signoff: the sign-off run on the finished block, then the project's own checks on it.
+# The verdict of the sign-off command is its last line; SIGNOFF OPEN exits 0 with every
+# failure listed in signoff/pending.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+database=build/itp/final.odb
+netlist=build/itp/final.v
+results=()
+failed=0
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    results+=("PASS $name")
+  else
+    results+=("FAIL $name")
+    failed=$((failed + 1))
+  fi
+}
+
+check "sign-off, both modes at every corner" signoff run signoff/itp.toml -j "$threads"
+check "scan shift through the routed netlist" env NETLIST="$netlist" bash scripts/check_scan_shift.sh
+check "four-state outputs after reset" bash scripts/check_four_state.sh
+check "utilization, outline, pin sides and chain balance" \
+  env DATABASE="$database" openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+check "SLVT share" env DATABASE="$database" openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
+
+echo
+printf '%s\n' "${results[@]}"
+echo "$((${#results[@]} - failed)) passed, $failed failed"
+[ "$failed" -eq 0 ]
