@@ -2,8 +2,10 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_checkpoint global_route
 
-# fill before routing: decap cells added after it can break spacing to the wires
-filler_placement $::tech(fill_cells)
+# fill before routing: decap cells added after it can break spacing to the wires; the placer
+# fills beside SLVT cells only with SLVT fill (DPL-0050)
+set fill_cells [concat $::tech(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::tech(fill_cells)]]
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

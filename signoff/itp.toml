@@ -1,9 +1,13 @@
 include = "signoff/itp.limits.toml"
 design = "design.json"
 
+# stage = "clock_tree" (signoff run -D) judges the logic of an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/itp/synth.v"
-odb = "build/itp/final.odb"
+odb = "build/itp/$stage.odb"
 gds = "build/itp/final.gds"
 
 [[mode]]
