@@ -11,7 +11,6 @@ check_placement -verbose
 
 lassign $::tech(signal_layers) bottom top
 set_routing_layers -signal $bottom-$top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::build/reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $::build/reports/route_drc.rpt -save_guide_updates -verbose 1
 
 write_db $::build/routed.odb
