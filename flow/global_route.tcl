@@ -12,16 +12,18 @@ set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
 global_route -resistance_aware -congestion_report_file $::build/reports/congestion.rpt -verbose
 
-# repair on the routed parasitics, then route the changes
+# repair on the routed parasitics
 read_routed_parasitics global_route
 set margins [dict get $::tech(margins) route]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $margins setup]
 repair_timing -hold -hold_margin [dict get $margins hold]
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $::build/reports/congestion_repair.rpt
+
+# every net again, by resistance: the incremental router put moved clock nets on detours
+# of up to 245 ps, and the worst setup slack fell from -17 to -379 ps
+global_route -resistance_aware -congestion_report_file $::build/reports/congestion_repair.rpt
 
 # the kit's LEF has no antenna rules, so this finds nothing on ASAP7
 check_antennas
@@ -31,3 +33,7 @@ check_supplies
 write_db $::build/global_route.odb
 estimate_parasitics -global_routing
 report_stage global_route
+foreach corner $::tech(corners) {
+  puts "$corner corner: [join [report_clock_arrivals $corner] "\n$corner corner: "]"
+}
+report_worst_slack -min

@@ -329,6 +329,10 @@ proc scan_restitch {chains} {
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] disconnect
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        # beside its new clock leaf: left where it was, its clock wire took 185 ps
+        lassign [$previous_inst getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
         set previous [[$latch findITerm Q] getNet]
       }
       [$inst findITerm SI] connect $previous
