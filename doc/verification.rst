@@ -39,17 +39,18 @@ table hit, useful bit, confidence, target    allowed set  every candidate word o
 configuration of a lookup                    allowed set  committed versions between the last settled and the newest
 debug read data                              allowed set  entry words whose write window overlaps the read
 debug read under continuous lookups          exact        STATUS[1] clear within 40 cycles of the command (20 for the read itself)
+lookup in the cycle of a forced access       exact        a miss in that table, with the bank read by a lookup in every cycle
 AHB response and register read data          exact        register table, errors and reset values
 ===========================================  ===========  ========================================================================
 
-A training write of an update accepted in cycle m is pending from cycle m + 2 to m + 2 + 17 (u + 1), with u the number of earlier updates whose windows are still open, at most seven. A lookup whose stage A falls in that window may see the entry before or after each pending write, and may see the table as a miss when any write or debug read of that table is pending, because a forced access takes the bank. Outside every window the entry is exact. The region table is exact, because a lookup accepted in cycle m - 1 or later sees the replacement of an update accepted in cycle m.
+A training write of an update accepted in cycle m is pending from cycle m + 2 to m + 2 + 17 (u + 1), with u the number of earlier updates whose windows are still open, at most seven. A lookup whose stage A falls in that window may see the entry before or after each pending write, and may see the table as a miss when any write or debug read of that table is pending, because a forced access takes the bank. When a lookup reads that bank in every cycle of the window, the access can only be forced, so exactly one of those lookups must see the table as a miss. Outside every window the entry is exact. The region table is exact, because a lookup accepted in cycle m - 1 or later sees the replacement of an update accepted in cycle m.
 
 A commit adds a configuration version. A lookup may use any version from the one last known to be loaded to the newest committed, and versions never go back, so a lookup that mixes two configurations or uses a seed written after its commit fails. A version is known to be loaded when STATUS[0] reads clear after its commit. A core reset loads the last committed version. A fabric reset adds the reset configuration as a version, and it is taken as loaded when STATUS[0] reads clear more than 16 `hclk` cycles after the release, because the fabric commits it on its own.
 
 Runs
 ----
 
-Each run is one plusarg in `design.json`. The ten runs take under 10 s together in Verilator.
+Each run is one plusarg in `design.json`. The eleven runs take under 10 s together in Verilator.
 
 =============  ====================================================================  ==================  ============
 Run            Checks                                                                Covers              Kind
@@ -62,9 +63,13 @@ Run            Checks                                                           
                fall), eight updates drained under continuous lookups, written        DR8 (bank rule)     allowed set
                entries and the region table through debug reads, hits from the
                trained entries, a retire with no slot in use changes nothing
+`force`        both threads look up one entry in every cycle, trained up to the      DR8 (bank rule)     exact
+               last table, while a training write and then a debug read of each
+               table is forced, and exactly one lookup sees that table as a miss
 `repair`       mispredicts and flushes with a request of the repaired thread in      DR1, resolve        exact
                every cycle after each resolve, resolves of lookups still in flight
-               for every kind
+               for every kind, nested repairs, and a second resolve of a slot that
+               a mispredict has repaired, after younger calls moved the stack
 `flush`        at least 400 flushes and 60 mispredicts mixed, both threads still     DR3                 exact
                accepted afterwards
 `exhaust`      each thread stops at 63 in use, a mispredict of the youngest slot     DR6                 exact
@@ -109,7 +114,8 @@ Run            Cycles  Lookups  Checks  Result
 =============  ======  =======  ======  ========
 `lookup`        7,688    4,882  36,830  pass
 `retire`        5,390    1,338  19,531  pass
-`repair`        5,185    2,901  20,205  pass
+`force`         6,157    1,295  22,880  pass
+`repair`        5,742    2,982  22,046  pass
 `flush`        10,367    3,132  23,969  pass
 `exhaust`       2,658    1,327  10,446  pass
 `stall`         3,720    2,124  17,402  pass
@@ -119,24 +125,24 @@ Run            Cycles  Lookups  Checks  Result
 `workload`      6,930    4,420  32,669  pass
 =============  ======  =======  ======  ========
 
-The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. `signoff run signoff/itp.toml --only lock,design,bench,coverage,mutants` passes on the RTL at seven tables, with 0.8 s of simulation for all ten runs.
+The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passes at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures were measured on commit 374ec10, before the `force` run was added.
 
-=============================  =========================
-Sign-off figure                Value
-=============================  =========================
-line coverage                  586 of 586
-branch coverage                205 of 205
-mutants caught, all            29 of 30
-mutants caught, control        19 of 20
-=============================  =========================
+=============================  ============  =======
+Sign-off figure                Value         Commit
+=============================  ============  =======
+line coverage                  586 of 586    374ec10
+branch coverage                205 of 205    374ec10
+mutants caught, all            30 of 30      107f208
+mutants caught, control        20 of 20      107f208
+=============================  ============  =======
 
 The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
 
 Two faults were found in the RTL against the specification and are fixed. A base-table write of a correct prediction set the useful bit, which base entries must leave at zero (seen by the `debug` run as a debug read of a base entry returning bit 18 set). A retire of a thread with no slot in use trained the tables, where it must change nothing (seen by the `retire` run as a base entry written by such a retire).
 
-Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair.
+Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair. The two mutants that survived on commit fdd6640 were applied the same way. A checkpoint stack bank that is written in every repair read cycle fails the `repair` run through a wrong index after the second resolve of one slot, and a forced write of table 3 that leaves `lookup_taken` low fails the `force` run with no miss in its window.
 
-Some behaviour is accepted more widely than the RTL implements it. A lookup whose bank is taken by a forced write may show the table as a miss or as the entry before or after the write, so a forced write that fails to mark its table as a miss is not seen. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen. Both were survivors in the run at eight tables, and the first is again one at seven. The other survivor at seven tables holds the write enable of the checkpoint stack SRAM high, which no run reveals. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
+Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run, whose lookups read the bank in every cycle, holds a forced access to exactly one miss. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen, and such a mutant survived the run at eight tables. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
 
 Coverage
 ~~~~~~~~

@@ -17,11 +17,32 @@ Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)
 9      916adde (clean checkout)        7       clock tree    +5.1       0          -105.0       not routed  not routed  48,331      runs/placement.rst
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 
-Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores): 29 of 30 caught over all modules and 19 of 20 in control logic. The two survivors are open and need better tests:
+Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
 
-==========  ==============================================================================================
-Mutant      Change
-==========  ==============================================================================================
-16          `u_fetch_stage.stage_a_valid` stuck at 1 at the write enable of the checkpoint stack bank, which also writes the bank in the repair's read cycle
-107         a forced training write no longer raises `lookup_taken` of table 3, so the lookup reads the written word's row instead of missing
-==========  ==============================================================================================
+==========  ==========================================================================  ==============  ===================
+Mutant      Change                                                                      fdd6640         107f208
+==========  ==========================================================================  ==============  ===================
+16          `u_fetch_stage.stage_a_valid` stuck at 1 at pin `we_in` of the checkpoint   survived        caught by `repair`
+            stack bank, which also writes the bank in the repair's read cycle
+107         'write_wanted && write_force' stuck at 0 in the `lookup_taken` term of      survived        caught by `force`
+            table 3, so a forced write no longer marks the lookup's table as a miss
+all         drawn over all modules                                                      29 of 30        30 of 30
+control     drawn in control logic                                                      19 of 20        20 of 20
+==========  ==========================================================================  ==============  ===================
+
+On 107f208 the draw also held one proved equivalent in each set (25, `lookup_taken` of table 2 stuck at 0 in its bank-0 port, and 94, `lookup_valid` stuck at 1 in `lookup_taken` of table 7) and three set aside by rule without proof (4 and 11, a bank chip enable of table 2 stuck at 1, and 9, a stack entry clock gate's SE pin stuck at 0). These were replaced by further draws and are not survivors.
+
+Mutant 16 writes slot x of the repaired thread with the stack pointer and next entry that the key registers hold in the repair's read cycle. The read is taken before the write, so the first repair is right, and only a later repair of the same slot restores the wrong state. No run resolved one slot twice. The `repair` run now mispredicts a jump that is followed by two calls, then resolves the same slot again by a flush or a second mispredict, and the return after it shows the restored stack pointer.
+
+Mutant 107 lets the lookup read the row that the forced write takes, before the write. The model accepted any word of an entry with a pending write, or a miss, so the old word passed. The `force` run trains one entry at the same index in every table and then has both threads look it up in every cycle, so the bank is never idle and each write or debug read can only be forced. Exactly one lookup of the window must then see the table as a miss, checked for every table and for both kinds of access.
+
+Each fault was also applied to a copy of the RTL from commit 107f208 outside the repository and the bench was run on that copy with Verilator 5.046 (`verilator --binary --timing` over the copy's RTL, `tb/`, the two SRAM models and a behavioural model of the clock-gate cell, then `bench +test=NAME +period_ns=1.25` for each of the eleven runs). The unmutated RTL passes all eleven runs in the same build.
+
+==========  ========================================================================  ========================================================================
+Mutant      Edit in the copy                                                          Result
+==========  ========================================================================  ========================================================================
+16          `itp_checkpoint.sv`, stack bank `.write_enable(write_valid)` to           `repair` fails: "lookup thread 0 slot 5 kind 3 pc 07f6bb2127dc accepted
+            `.write_enable(1'b1)`                                                     in cycle 4409: table 1 index 016, expected 0bb", other ten runs pass
+107         `itp_retire.sv`, `(write_forced && !write_bank_idle)` to                  `force` fails: "training write of table 3: 0 lookups accepted in cycles
+            `(write_forced && !write_bank_idle && k != 3)` in `lookup_taken[k]`       3494 to 3511 see the table as a miss, expected 1", other ten runs pass
+==========  ========================================================================  ========================================================================
