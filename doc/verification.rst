@@ -125,7 +125,7 @@ Run            Cycles  Lookups  Checks  Result
 `workload`      6,930    4,420  32,669  pass
 =============  ======  =======  ======  ========
 
-The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passes at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures were measured on commit 374ec10, before the `force` run was added.
+The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passes at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e.
 
 =============================  ============  =======
 Sign-off figure                Value         Commit
@@ -156,7 +156,7 @@ lines          586 of 586 (100%)      90%
 branches       205 of 205 (100%)      90%
 =============  =====================  =====
 
-These figures are from `signoff run signoff/itp.toml -j 4 --only coverage` on commit 374ec10 with its ten runs, which took 777 s on 4 cores, most of it building the bench with line coverage. The list of lines and branches not reached was empty, so no module is below 90% and the configuration needs no coverage exclusion.
+These figures are from `signoff run signoff/itp.toml -j 4 --only coverage` on commit 374ec10 with its ten runs (777 s on 4 cores, most of it building the bench with line coverage), and the same command gives the same figures on commit f97159e with the eleven runs. Both times the list of lines and branches not reached was empty, so no module is below 90% and the configuration needs no coverage exclusion.
 
 Scan shift simulation
 ---------------------

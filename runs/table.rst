@@ -36,7 +36,7 @@ Mutant 16 writes slot x of the repaired thread with the stack pointer and next e
 
 Mutant 107 lets the lookup read the row that the forced write takes, before the write. The model accepted any word of an entry with a pending write, or a miss, so the old word passed. The `force` run trains one entry at the same index in every table and then has both threads look it up in every cycle, so the bank is never idle and each write or debug read can only be forced. Exactly one lookup of the window must then see the table as a miss, checked for every table and for both kinds of access.
 
-Each fault was also applied to a copy of the RTL from commit 107f208 outside the repository and the bench was run on that copy with Verilator 5.046 (`verilator --binary --timing` over the copy's RTL, `tb/`, the two SRAM models and a behavioural model of the clock-gate cell, then `bench +test=NAME +period_ns=1.25` for each of the eleven runs). The unmutated RTL passes all eleven runs in the same build.
+Each fault was also applied to a copy of the RTL from commit 107f208 outside the repository and the bench was run on that copy with Verilator 5.046 (`verilator --binary --timing` over the copy's RTL, `tb/`, the two SRAM models and a behavioural model of the clock-gate cell, then `bench +test=NAME +period_ns=1.25` for each of the eleven runs). The unmutated RTL passes all eleven runs in the same build. The sign-off bench check gives the same verdict on whole copies of the repository at 107f208 with each edit applied (`signoff run signoff/itp.toml -j 2 --only bench` from the copy's root): 14 of 15 items pass, and the one failing item is `run/test=repair` for mutant 16 and `run/test=force` for mutant 107, with the messages below.
 
 ==========  ========================================================================  ========================================================================
 Mutant      Edit in the copy                                                          Result
