@@ -60,3 +60,20 @@ back as annotations (``read_routed_parasitics`` in ``flow/common.tcl``), so that
 every net that repair leaves alone keeps its routed parasitics. The global-route
 stage routes by resistance and repairs the same way. What the full run gave is
 in the run table.
+
+The first full run with the fix (commit 2263b32, run 14) met hold at the
+clock-tree stage with 3,335 hold buffers, and left setup at -40.2 ps on two
+port paths. Its global-route stage repaired setup to -16.8 ps on the
+annotations of its first route, but the stage's closing report read -378.5 ps.
+The incremental router had rerouted the clock nets whose sinks the repair had
+moved, without regard to resistance: one level-4 net
+(``clkbuf_4_10_1_clk_regs``) then carried 83 fF and its leaf buffer saw a
+738 ps edge 246 ps late. The same report showed the lockup latch clocked
+185 ps late through a wire from a leaf 60 um away, because the restitch had
+moved its clock to another leaf and left the latch in place.
+
+Commit 9deef74 routes every net again by resistance after the repair, in place
+of the incremental route, and moves the lockup latch beside the flop whose leaf
+now clocks it. Run 16 (that commit, at three threads) closed global routing at
+-16.9 ps setup and -5.1 ps hold, with no overflow and register arrivals at SS
+from 298 to 452 ps.

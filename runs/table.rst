@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. No run has been routed yet, so overflow and DRC are not measured.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing.
 
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)   Hold (ps)    Overflow    DRC         Instances   Record
@@ -15,6 +15,15 @@ Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)
 7      ef7891a, tree in development    7       clock tree    +5.1       0          -105.0       not routed  not routed  48,331      runs/sizing.rst
 8      916adde (clean checkout)        7       placement     +24.2      0          not timed    not routed  not routed  44,123      runs/placement.rst
 9      916adde (clean checkout)        7       clock tree    +5.1       0          -105.0       not routed  not routed  48,331      runs/placement.rst
+10     6dcaf41, raw global route       7       global route  -369.3     -61,429.8  -185.1       0           not routed  47,683      runs/clock-tree-routing.rst
+11     trial a, no repair              7       global route  -382.4     not read   -320.4       0           not routed  not counted runs/clock-tree-routing.rst
+12     trial b, no repair              7       global route  -178.0     not read   -160.5       0           not routed  not counted runs/clock-tree-routing.rst
+13     trial c, no repair              7       global route  -107.6     not read   -86.2        0           not routed  not counted runs/clock-tree-routing.rst
+14     2263b32                         7       clock tree    -40.2      -72.0      +8.0         0           not routed  49,010      runs/clock-tree-routing.rst
+15     2263b32                         7       global route  -378.5     -94,180.6  not read     0           not routed  49,658      runs/clock-tree-routing.rst
+16     9deef74, 3 threads              7       global route  -16.9      -213.7     -5.1         0           not routed  49,462      runs/clock-tree-routing.rst
+17     f97159e (clean checkout)        7       clock tree    -52.6      -99.5      +8.0         0           not routed  48,884      runs/flow-release.rst
+18     f97159e (clean checkout)        7       global route  -12.5      -117.5     -4.1         0           not routed  49,668      runs/flow-release.rst
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
