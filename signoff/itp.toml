@@ -8,7 +8,7 @@ stage = "final"
 [files]
 synth = "build/itp/synth.v"
 odb = "build/itp/$stage.odb"
-gds = "build/itp/final.gds"
+gds = "build/itp/$stage.gds"
 
 [[mode]]
 name = "func"
