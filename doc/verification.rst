@@ -6,7 +6,9 @@ The block is verified by one self-checking testbench, `itp_tb` in `tb/itp_tb.sv`
 Testbench
 ---------
 
-The core clock takes its period from `+period_ns`. The fabric clock runs at twice that period plus 0.3%, so its phase against `clk` moves by about 7.5 ps every `hclk` cycle and every phase is met within a few hundred cycles. The core side is driven at the falling edge of `clk` and sampled at the rising edge. The AHB master is pipelined, holds the address phase through wait states and continues after an ERROR response, and `hready` is tied to `hreadyout` as for a single slave.
+The core clock takes its period from `+period_ns`. The fabric clock runs at twice that period plus 0.3%, so its phase against `clk` moves by about 7.5 ps every `hclk` cycle and every phase is met within a few hundred cycles. The AHB master is pipelined, holds the address phase through wait states and continues after an ERROR response, and `hready` is tied to `hreadyout` as for a single slave.
+
+Every input changes away from the rising edge of its clock, where the outputs are sampled. The core ports and the AHB master are driven at the falling edge of `clk` and `hclk`, both resets are asserted between rising edges, `rst_n` is also released between rising edges of `clk`, and `hresetn` is released at a falling edge of `hclk`. Verilator applies a non-blocking write that follows an event control at once, so an input written at a rising edge is seen at that edge by flops that read the port directly and one edge later by flops that read it through logic. After scan insertion `hresetn` reaches some flops through the scan multiplexers, and a release at the rising edge left the seed hold register unloaded in the gate-level runs. An AHB sequence that starts at a fabric release drives its first address at the release edge, so it is still sampled in the first `hclk` cycle out of reset.
 
 The core agent presents lookups from a small program of branch sites per thread, either drawn at random or run as a loop of two passes through one path that differ only 17 branches back, so that only the 64-bit history tells them apart and training climbs to the last table. It picks the ready thread when both request in every cycle, retires every transferred prediction of a thread in slot order, and raises mispredicts of wrong predictions and flushes of allocated, next and unallocated slots. Each knob (request rate, `pred_ready` rate or a forced level, retire rate, resolve rates) is set by the run. Directed requests, resolves and retires are queued by the run and presented until they are accepted.
 

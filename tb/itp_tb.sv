@@ -193,6 +193,7 @@ module itp_tb;
   int debug_end_cycle = 0;
   bit debug_error_flag = 0;
   int fabric_release_edge = -1000;
+  realtime fabric_release_time = -1.0;
   int commit_quiet_cycle = 0;
   bit fabric_in_reset = 0;
 
@@ -723,7 +724,9 @@ module itp_tb;
     rst_n = 1;
   endtask
 
-  // fabric reset asserted at an arbitrary phase and released at a rising hclk edge
+  // fabric reset asserted at an arbitrary phase and released at a falling hclk edge
+  // Release away from the rising edge, because Verilator applies a non-blocking write after an event control at once
+  // and flops that read hresetn through logic (scan muxes) would then see the release one edge after the others.
   task automatic fabric_reset_pulse(real phase);
     @(posedge hclk);
     #(phase * hclk_period);
@@ -731,9 +734,11 @@ module itp_tb;
     fabric_in_reset = 1;
     model.commit(reset_config());
     repeat (3) @(posedge hclk);
-    hresetn <= 1;
+    @(negedge hclk);
+    hresetn = 1;
     fabric_in_reset = 0;
     fabric_release_edge = hclk_edges;
+    fabric_release_time = $realtime;
     shadow_reset();
     // the fabric commits its reset values on its own, so once STATUS[0] reads clear the core must use them
     commit_state = 2;
@@ -823,7 +828,9 @@ module itp_tb;
     data_phase = -1;
     data_busy = 0;
     error_first = 0;
-    @(negedge hclk);
+    // a run started at a fabric release drives its first address at that falling edge, in the first cycle out of reset
+    if ($realtime != fabric_release_time)
+      @(negedge hclk);
     drive_address(0);
     while (address_phase < count || data_busy) begin
       @(posedge hclk);
@@ -1097,9 +1104,11 @@ module itp_tb;
     #(core_periods * clk_period);
     rst_n = 1;
     @(posedge hclk);
-    hresetn <= 1;
+    @(negedge hclk);
+    hresetn = 1;
     fabric_in_reset = 0;
     fabric_release_edge = hclk_edges;
+    fabric_release_time = $realtime;
     commit_state = 2;
     commit_version = -1;
     commit_edge = hclk_edges;
@@ -2078,8 +2087,8 @@ module itp_tb;
         ahb_add(1, SEED + 12'(4 * k), $urandom());
       ahb_add(1, COMMIT, 0);
       ahb_run();
-      wait_cycles(offset);
-      core_reset_pulse(2, 0.05 * offset);
+      wait_cycles(offset + 1);
+      core_reset_pulse(2, 0.05 + 0.05 * offset);
       wait_commit();
       wait_core_ready();
       wait_cycles(60);
@@ -2095,7 +2104,7 @@ module itp_tb;
       ahb_add(1, COMMIT, 0);
       ahb_run();
       wait_cycles(offset);
-      fabric_reset_pulse(0.07 * offset);
+      fabric_reset_pulse(0.03 + 0.07 * offset);
       wait_cycles(80);
       wait_commit();
     end
