@@ -228,7 +228,7 @@ report pin_sides [expr {$pins > 0 && ![llength $misplaced]}] \
 
 # scan chains
 # a chain runs from scan_in[k] through scan flops (SI in, QN out), lockup latches (D in, Q out) and
-# any buffers or inverters that repair added, to scan_out[k].
+# any buffers or inverters that repair added, to the AND gate with scan_en that drives scan_out[k].
 proc scan_steps {net} {
   set found {}
   set nets [list $net]
@@ -246,7 +246,8 @@ proc scan_steps {net} {
           lappend found [list flop [[$inst findITerm QN] getNet]]
         } elseif {[string match DLL* $master] && $pin eq "D"} {
           lappend found [list latch [[$inst findITerm Q] getNet]]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master] ||
+                  ([string match scan_out_gate* [$inst getName]] && $pin eq "A")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
