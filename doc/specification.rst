@@ -222,7 +222,7 @@ Only two kinds of signal cross between the domains: single-bit requests and ackn
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. At seven tables the synthesised cells take 5,074 um2 (ABC's buffers left out, as the floorplan removes them) and the eighteen macros 11,958 um2, so the core is 142.56 um wide and 213.84 um high (30,485 um2, 55.9%).
+The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. At seven tables the synthesised cells take 5,078 um2 (ABC's buffers left out, as the floorplan removes them) and the eighteen macros 11,958 um2, so the core is 142.56 um wide and 213.84 um high (30,485 um2, 55.9%). The die adds 2.16 um on every side and is 146.88 um by 218.16 um (32,043 um2).
 
 The macros stand upright because their pins all lie on one long edge, on M4, which runs horizontally. They form four columns, each facing a logic spine with its pin edge, and the columns stand back to back in pairs:
 

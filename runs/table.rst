@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Run 19 gives the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count.
 
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)   Hold (ps)    Overflow    DRC         Instances   Record
@@ -24,6 +24,7 @@ Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)
 16     9deef74, 3 threads              7       global route  -16.9      -213.7     -5.1         0           not routed  49,462      runs/clock-tree-routing.rst
 17     f97159e (clean checkout)        7       clock tree    -52.6      -99.5      +8.0         0           not routed  48,884      runs/flow-release.rst
 18     f97159e (clean checkout)        7       global route  -12.5      -117.5     -4.1         0           not routed  49,668      runs/flow-release.rst
+19     bd28596, clone of f97159e      7       finish        -71.4      -4,849.1   -7.4         0           14          49,668      runs/flow-release.rst
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
