@@ -4,7 +4,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-The block is not signed off. The release run (`make signoff` in a clean clone, runs/flow-release.rst) took it from the committed files through routing to a GDS, and its sign-off run judges the result. The misses found so far stand in `signoff/pending`: setup at SS after extraction (-71.4 ps), hold at FF (-7.4 ps), hold in scan shift mode, and slew and capacitance limits after extraction. The detailed router also left 14 M4 spacing faults where two stacked SRAM macros meet.
+The block is not signed off. The release run (`make signoff` in a clean clone, runs/flow-release.rst) took it from the committed files through routing to a GDS, and its sign-off run ended in SIGNOFF FAIL, with 23 checks passed and routing, slack, clocks, electrical and record failed. The release clone held no pending list yet, and every failed item now has its row. The misses stand in `signoff/pending`: setup at SS after extraction (-71.4 ps), hold at FF (-7.4 ps), hold in scan shift mode, slew and capacitance limits after extraction, clock-pin slew and port-register skew, and 14 M4 spacing faults where two stacked SRAM macros meet. LVS, DRC, equivalence, gate-level simulation, crossings, the bench, coverage and mutants pass.
 
 ## Targets and results
 
@@ -12,15 +12,20 @@ Each figure names the run that measured it. Figures before extraction are the fl
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 lookup per cycle | 1.000 | sign-off bench, CI run on commit 294225f |
-| Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, CI run on commit 294225f |
+| Throughput | 1 lookup per cycle | 1.000 | sign-off bench, release run and CI run on commit 294225f |
+| Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run and CI run on commit 294225f |
 | Core clock 800 MHz, setup at SS | slack not negative | -12.5 ps at global routing, -71.4 ps after extraction (276 endpoints) | release run, sign-off `slack` |
 | Hold at FF, mode func | slack not negative | -4.1 ps at global routing, -7.4 ps after extraction (22 endpoints) | release run, sign-off `slack` |
 | Hold, mode shift | slack not negative | -183.8 ps at SS, -128.1 ps at FF | release run, sign-off `slack` |
 | Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 14 M4 spacing faults after detailed routing | release run |
+| DRC | clean | the kit's deck passed on 66 of 330 windows; the router's own check left 14 M4 spacing faults | release run, sign-off `drc` and `routing` |
 | LVS | clean | passed (metal and vias traced to the cells' pins) | release run, sign-off `lvs` |
+| Gate-level simulation | every run passes | 22 of 22 on the synthesized and routed netlists, from three random starts and all ones | release run, sign-off `gatesim` |
+| Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 76.4 ps on 4 of 8,110 pins; one port register 99.1 ps early at SS | release run, sign-off `clocks` |
 | Equivalence of final and synthesized netlists | proved | proved (scan_en = 0) | release run, sign-off `equiv` |
 | Placed instances | about 48,000 | 49,668 after routing (sign-off counts 34,983 cells in the synthesized netlist) | release run |
+| Power | reported | 90.7 mW on the workload run (SRAMs from their Liberty only) | release run, sign-off `power` |
+| IR drop | at most 2% | passed | release run, sign-off `ir` |
 | Utilization | 56% at the floorplan | 55.9% at the floorplan, 62.8% after routing | release run |
 | SLVT share | at most 32% of cells | 9.3% after routing | release run |
 | Scan chains | 8, within 5% | 8 chains of 1,013 or 1,014 flops, one lockup latch | release run, floorplan check |
