@@ -61,8 +61,11 @@ The finish stage's own timing on the RCX extraction of the routed layout read
 Sign-off
 --------
 
-The sign-off run's results are in the README and ``signoff/pending``. The
-checks that had finished when this record was written:
+The sign-off run ended in ``SIGNOFF FAIL itp (not signed off): 23 passed;
+failed: routing, slack, clocks, electrical, record; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`` after 2,648 s on 14 jobs. The
+release clone held no pending list, so the verdict is FAIL rather than OPEN.
+Each failed item now has its row in ``signoff/pending``.
 
 ============  =======  =======================================================================
 Check         Result   Figure
@@ -79,4 +82,20 @@ slack         fail     setup -71.4 ps at SS, hold -7.4 ps at FF, shift hold -183
 corners       pass     11 of 11
 crossings     pass     8 of 8
 lvs           pass     7 of 7, metal and vias traced to the cells' pins
+clocks        fail     76.4 ps clock-pin slew at TT on 4 pins, one port register 99.1 ps early
+constrained   pass     19 of 19
+exceptions    pass     3 of 3
+sdc           pass     23 of 23
+rtl           pass     6 of 6, with scan_en = 0
+macros        pass     11 of 11
+coverage      pass     586 of 586 lines, 205 of 205 branches
+bench         pass     15 of 15, 1.000 lookups per cycle, latency 4 cycles
+drc           pass     3 of 3, the kit's deck on 66 of the die's 330 windows
+routing       fail     14 M4 metal spacing faults
+mutants       pass     30 of 30 and 20 of 20
+gatesim       pass     22 of 22
+power         pass     90.7 mW on the workload run
+ir            pass     2 of 2, static drop on VDD and VSS within 2%
+goals         pass     2 of 2
+record        error    runs/signoff.csv has no row for itp yet
 ============  =======  =======================================================================
