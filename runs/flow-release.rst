@@ -99,3 +99,9 @@ ir            pass     2 of 2, static drop on VDD and VSS within 2%
 goals         pass     2 of 2
 record        error    runs/signoff.csv has no row for itp yet
 ============  =======  =======================================================================
+
+The project's own checks in ``scripts/signoff.sh`` then passed on the routed
+block: the scan shift of ``final.v`` (8 of 8 chains in 323 s), the four-state
+run, the floorplan check (utilization 55.87% at the floorplan, outline, macro
+orientation, keep-outs, pin sides, chain balance, routing layers) and the SLVT
+share (10.3%). The script ended with 4 passed and 1 failed, the sign-off.

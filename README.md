@@ -4,7 +4,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-The block is not signed off. The release run (`make signoff` in a clean clone, runs/flow-release.rst) took it from the committed files through routing to a GDS, and its sign-off run ended in SIGNOFF FAIL, with 23 checks passed and routing, slack, clocks, electrical and record failed. The release clone held no pending list yet, and every failed item now has its row. The misses stand in `signoff/pending`: setup at SS after extraction (-71.4 ps), hold at FF (-7.4 ps), hold in scan shift mode, slew and capacitance limits after extraction, clock-pin slew and port-register skew, and 14 M4 spacing faults where two stacked SRAM macros meet. LVS, DRC, equivalence, gate-level simulation, crossings, the bench, coverage and mutants pass.
+The block is not signed off. The release run (`make signoff` in a clean clone, runs/flow-release.rst) took it from the committed files through routing to a GDS, and its sign-off run ended in SIGNOFF FAIL, with 23 checks passed and routing, slack, clocks, electrical and record failed. The release clone held no pending list yet, and every failed item now has its row. The misses stand in `signoff/pending`: setup at SS after extraction (-71.4 ps), hold at FF (-7.4 ps), hold in scan shift mode, slew and capacitance limits after extraction, clock-pin slew and port-register skew, and 14 M4 spacing faults where two stacked SRAM macros meet. LVS, DRC, equivalence, gate-level simulation, crossings, the bench, coverage and mutants pass, and so do the project's own checks on the routed block (scan shift, four-state, floorplan and SLVT).
 
 ## Targets and results
 
@@ -27,9 +27,9 @@ Each figure names the run that measured it. Figures before extraction are the fl
 | Power | reported | 90.7 mW on the workload run (SRAMs from their Liberty only) | release run, sign-off `power` |
 | IR drop | at most 2% | passed | release run, sign-off `ir` |
 | Utilization | 56% at the floorplan | 55.9% at the floorplan, 62.8% after routing | release run |
-| SLVT share | at most 32% of cells | 9.3% after routing | release run |
+| SLVT share | at most 32% of cells | 10.3% of the standard cells after routing | release run, SLVT check |
 | Scan chains | 8, within 5% | 8 chains of 1,013 or 1,014 flops, one lockup latch | release run, floorplan check |
-| Scan shift | every chain shifts | 8 of 8 chains, 1,079 or 1,080 bits each | CI on the placed netlist of bd28596 |
+| Scan shift | every chain shifts | 8 of 8 chains of the routed netlist, 1,079 or 1,080 bits each | release run, scan shift check |
 | Coverage | 90% of lines and branches | 586 of 586 lines, 205 of 205 branches | CI run on commit 294225f |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI run on commit 294225f |
 
