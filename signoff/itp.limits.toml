@@ -108,3 +108,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: six tagged tables, sixteen macros (10,553.7 um2) and at most
+# 5,078 um2 of synthesized cells at 56% give a core of 136.512 x 205.2 um on the site and row
+# grid, and a die of 140.832 x 209.52 um with 2.16 um on every side
+[[goal]]
+figure = "die_area_um2"
+max = 29508
