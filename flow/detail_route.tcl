@@ -11,6 +11,9 @@ check_placement -verbose
 
 lassign $::tech(signal_layers) bottom top
 set_routing_layers -signal $bottom-$top
-detailed_route -output_drc $::build/reports/route_drc.rpt -save_guide_updates -verbose 1
+# the release run's violations stopped falling after pass 8 (14 left), and the router then
+# spent 57 more passes and two hours on them
+detailed_route -output_drc $::build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter 16
 
 write_db $::build/routed.odb

@@ -81,20 +81,25 @@ set macro_width [um [[[lindex [dict get $banks [lindex $tables 0]] 0 2] getMaste
 set checkpoint_height [um [[[lindex $checkpoints 0] getMaster] getHeight]]
 set orientations {R0 MY R0 MY}
 
+# stacked macros stand one M4 pitch apart: each macro's M4 obstruction covers its outline and
+# the pins nearest its top and bottom edges lie 0.048 um inside it, where the kit's wide-metal
+# spacing asks for 0.072 um (abutted, the router left 14 spacing faults at these pins)
+set macro_gap 0.048
+
 # whole tables in order, each column as full as the core height allows
 proc fill_columns {tables banks checkpoints core_height bank_height checkpoint_height split} {
   set columns {{} {} {} {}}
   set used {0 0 0 0}
   foreach column {0 1} inst $checkpoints {
     lset columns $column [list $inst]
-    lset used $column $checkpoint_height
+    lset used $column [expr {$checkpoint_height + $::macro_gap}]
   }
   set column 0
   foreach table $tables {
     set members [lmap entry [lsort -integer -index 0 [lsort -index 1 [dict get $banks $table]]] {lindex $entry 2}]
     set groups [expr {$split ? [lmap member $members {list $member}] : [list $members]}]
     foreach group $groups {
-      set height [expr {[llength $group] * $bank_height}]
+      set height [expr {[llength $group] * ($bank_height + $::macro_gap)}]
       while {$column < 4 && [lindex $used $column] + $height > $core_height + 1e-6} {
         incr column
       }
@@ -163,10 +168,10 @@ foreach column {0 1 2 3} {
   if {$column > 1} {
     set ordered $members
   }
-  set y $core_top
+  set y [expr {$core_top + $macro_gap}]
   foreach inst $ordered {
     set height [um [[$inst getMaster] getHeight]]
-    set y [expr {floor(($y - $height) / $track_y + 1e-9) * $track_y}]
+    set y [expr {floor(($y - $macro_gap - $height) / $track_y + 1e-9) * $track_y}]
     place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
       -orientation [lindex $orientations $column] -exact
     $inst setPlacementStatus FIRM

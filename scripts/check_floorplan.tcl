@@ -19,6 +19,7 @@ set aspect_tolerance 0.01
 set chain_count 8
 set chain_spread 0.05
 set macro_orientations {R0 MY}
+set macro_gap 0.048
 set signal_layers {M2 M7}
 set power_layers {M8 M9}
 set pin_layers(west) {M4 M6}
@@ -110,6 +111,29 @@ foreach macro $macros {
 }
 report macro_orientation [expr {[llength $macros] > 0 && ![llength $turned]}] \
   [expr {[llength $macros] ? "[llength $macros] macros, [llength $turned] not R0 or MY[expr {[llength $turned] ? ": [some $turned]" : ""}]" : "no macro in the database"}]
+
+# stacked macros
+# the pins nearest a macro's top and bottom edges lie 0.048 um inside its M4 obstruction, and
+# wide metal needs 0.072 um of M4 spacing, so macros stacked in a column need a gap.
+set abutted {}
+set stacked 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach other $macros {
+    set above [$other getBBox]
+    if {$other eq $macro || [$above xMin] >= [$box xMax] || [$above xMax] <= [$box xMin] ||
+        [$above yMin] < [$box yMax] || [$above yMin] > [$box yMax] + [expr {int(14.0 * $units)}]} {
+      continue
+    }
+    incr stacked
+    set gap [um [expr {[$above yMin] - [$box yMax]}]]
+    if {$gap < $macro_gap - 1e-6} {
+      lappend abutted [format "%s %.3f um below %s" [$macro getName] $gap [$other getName]]
+    }
+  }
+}
+report macro_gap [expr {$stacked > 0 && ![llength $abutted]}] \
+  "$stacked stacked pairs, [llength $abutted] closer than $macro_gap um[expr {[llength $abutted] ? ": [some $abutted]" : ""}]"
 
 # keep-outs
 # a channel is the strip between two macros that face each other, or between a macro and the core edge.

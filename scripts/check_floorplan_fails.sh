@@ -1,5 +1,6 @@
 #!/bin/bash
-# the floorplan check must catch a macro turned R180 and a top signal layer of M8. This passes only
+# the floorplan check must catch a macro turned R180, a macro abutting the one below and a top
+# signal layer of M8. This passes only
 # when the check fails on each broken copy with the matching line.
 set -u
 
@@ -27,5 +28,6 @@ expect_failure() {
 }
 
 expect_failure macro_r180 macro_orientation DATABASE="$out/macro_r180.odb" SETTINGS="$settings"
+expect_failure macro_abutted macro_gap DATABASE="$out/macro_abutted.odb" SETTINGS="$settings"
 expect_failure top_layer_m8 routing_layers DATABASE="$database" SETTINGS="$out/tech_m8.tcl"
 exit $status

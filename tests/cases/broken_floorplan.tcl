@@ -1,6 +1,7 @@
 # usage: DATABASE=... SETTINGS=... OUT=folder openroad -exit -no_init tests/cases/broken_floorplan.tcl
-# writes two deliberately broken copies for the floorplan check: the database with one macro
-# turned R180, and the technology settings with M8 as the top signal layer.
+# writes three deliberately broken copies for the floorplan check: the database with one macro
+# turned R180, the database with one macro moved down onto the macro below it, and the technology
+# settings with M8 as the top signal layer.
 
 set out $::env(OUT)
 file mkdir $out
@@ -19,11 +20,39 @@ if {$turned eq ""} {
   exit 1
 }
 set status [$turned getPlacementStatus]
+set orient [$turned getOrient]
 $turned setPlacementStatus PLACED
 $turned setOrient R180
 $turned setPlacementStatus $status
 write_db $out/macro_r180.odb
 puts "[$turned getName] turned R180 in $out/macro_r180.odb"
+$turned setPlacementStatus PLACED
+$turned setOrient $orient
+$turned setPlacementStatus $status
+
+set lowered ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+    set below [$other getBBox]
+    if {[$below xMin] == [$box xMin] && [$below yMax] < [$box yMin] && [$box yMin] - [$below yMax] < 1000} {
+      set lowered [list $inst [$below yMax]]
+    }
+  }
+}
+if {$lowered eq ""} {
+  puts "no stacked macros in $::env(DATABASE)"
+  exit 1
+}
+lassign $lowered inst top
+set status [$inst getPlacementStatus]
+$inst setPlacementStatus PLACED
+$inst setLocation [[$inst getBBox] xMin] $top
+$inst setPlacementStatus $status
+write_db $out/macro_abutted.odb
+puts "[$inst getName] moved onto the macro below in $out/macro_abutted.odb"
 
 set source [open $::env(SETTINGS)]
 set text [read $source]
