@@ -133,7 +133,7 @@ set power_layers {M8 M9}
 # the kit's global-route derating on every signal layer
 set layer_adjustment 0.25
 
-# per-layer RC from the kit's correlation set
+# per-layer RC from the kit's correlation set, then this block's own factors
 set rc_lines {}
 set source [open $platform/setRC.tcl]
 foreach line [split [read $source] \n] {
@@ -142,6 +142,20 @@ foreach line [split [read $source] \n] {
   }
 }
 close $source
+# per-layer factors on R and C from OpenRCX on the routed signal nets of the release build of
+# commit bd28596 (correlation record, per-layer RC): C is raised where the kit's value read low
+# and nothing is lowered, so M2 and M3 keep a resistance above the extraction's
+set rc_factors [dict create \
+  M3 {1.0 1.111} M4 {1.0 1.025} M5 {1.0 1.114} M6 {1.003 1.0} M7 {1.006 1.244} signal {1.0 1.027}]
+set rc_lines [lmap line $rc_lines {
+  if {[regexp {^set_(?:layer_rc -layer |wire_rc -)(\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer r c] &&
+      [dict exists $rc_factors $layer]} {
+    lassign [dict get $rc_factors $layer] r_factor c_factor
+    set line [regsub { -resistance \S+ -capacitance \S+$} $line \
+      [format " -resistance %.6g -capacitance %.6g" [expr {$r * $r_factor}] [expr {$c * $c_factor}]]]
+  }
+  set line
+}]
 # the kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021)
 lappend rc_lines "set_layer_rc -layer M8 -resistance 8.4e-3"
 lappend rc_lines "set_layer_rc -layer M9 -resistance 8.9e-3"
