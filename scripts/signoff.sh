@@ -23,7 +23,7 @@ check() {
   fi
 }
 
-check "sign-off, both modes at every corner" signoff run signoff/itp.toml -j "$threads"
+check "sign-off, both modes at every corner" signoff run signoff/itp.toml -j "$threads" --record
 check "scan shift through the routed netlist" env NETLIST="$netlist" bash scripts/check_scan_shift.sh
 check "four-state outputs after reset" bash scripts/check_four_state.sh
 check "utilization, outline, pin sides and chain balance" \
