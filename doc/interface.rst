@@ -6,7 +6,19 @@ This document specifies what is seen at the ports and registers of `itp`, fully 
 Ports
 -----
 
-M is the metadata width, 27 N + 9 + 2 + ceil(log2(N + 1)), which is 203 at N = 7.
+M is the metadata width, 27 N + 9 + 2 + ceil(log2(N + 1)), which is 176 at N = 6. The specification's metadata section defines the fields, which lie at these bits of `pred_meta` and `retire_meta` at N = 6 (table i from 1 to 6):
+
+=====================  ===========================  =====
+Field                  Bits                         Width
+=====================  ===========================  =====
+index of table i       [27(i-1) +: 9]               9
+tag of table i         [27(i-1) + 9 +: 16]          16
+hit of table i         27(i-1) + 25                 1
+useful of table i      27(i-1) + 26                 1
+base index             [170:162]                    9
+confidence             [172:171]                    2
+provider               [175:173]                    3
+=====================  ===========================  =====
 
 ===================  =====  =========  ===========================================================
 Port                 Dir    Width      Function

@@ -1,26 +1,26 @@
 Zephyr-ITP specification
 ========================
 
-Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per core cycle at 800 MHz, with the two SMT threads alternating, and returns each prediction four cycles after its request when the prediction port is not stalled. It predicts returns from a per-thread return-address stack and indirect jumps and calls from seven tagged tables and an untagged base table held in SRAM. The block is one flat level (`itp`) on the ASAP7 kit. The ports, registers, resets and the outcome of every conflict are given in the interface specification. This document gives the function exactly enough to model it, then the pipeline, floorplan, clocking and budgets.
+Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per core cycle at 800 MHz, with the two SMT threads alternating, and returns each prediction four cycles after its request when the prediction port is not stalled. It predicts returns from a per-thread return-address stack and indirect jumps and calls from six tagged tables and an untagged base table held in SRAM. The block is one flat level (`itp`) on the ASAP7 kit. The ports, registers, resets and the outcome of every conflict are given in the interface specification. This document gives the function exactly enough to model it, then the pipeline, floorplan, clocking and budgets.
 
 Parameters
 ----------
 
-The number of tagged tables `NUM_TAGGED_TABLES` (N) in `itp_pkg` is the only sizing parameter. It is 7 in this release, chosen from the first clock tree runs so that the placed block comes nearest 48,000 instances, and the block is correct for any value from 5 to 8. Table 0 is the base table and tables 1 to N are tagged, in order of increasing history length.
+The number of tagged tables `NUM_TAGGED_TABLES` (N) in `itp_pkg` is the only sizing parameter. It is 6 in this release, chosen from the release run so that the routed block comes nearest 48,000 instances, and the block is correct for any value from 5 to 8. Table 0 is the base table and tables 1 to N are tagged, in order of increasing history length.
 
 ============================  ==========================================  ============
-Quantity                      Value                                       At N = 7
+Quantity                      Value                                       At N = 6
 ============================  ==========================================  ============
 address field width           46 bits (address bits [47:2])               46
-tagged tables                 N                                           7
-history length of table i     `HISTORY_LENGTHS[8 - N + i - 1]`            8 to 64
+tagged tables                 N                                           6
+history length of table i     `HISTORY_LENGTHS[8 - N + i - 1]`            12 to 64
 history length list           4, 8, 12, 16, 24, 32, 48, 64                
 provider field width P        ceil(log2(N + 1))                           3
-metadata width M              27 N + 9 + 2 + P                            203
-SRAM macros                   2 (N + 1) of 256x64 and 2 of 128x64         18
+metadata width M              27 N + 9 + 2 + P                            176
+SRAM macros                   2 (N + 1) of 256x64 and 2 of 128x64         16
 ============================  ==========================================  ============
 
-At N = 7 the tagged tables use history lengths 8, 12, 16, 24, 32, 48 and 64.
+At N = 6 the tagged tables use history lengths 12, 16, 24, 32, 48 and 64.
 
 Function
 --------
@@ -222,7 +222,7 @@ Only two kinds of signal cross between the domains: single-bit requests and ackn
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. At seven tables the synthesised cells take 5,078 um2 (ABC's buffers left out, as the floorplan removes them) and the eighteen macros 11,958 um2, so the core is 142.56 um wide and 213.84 um high (30,485 um2, 55.9%). The die adds 2.16 um on every side and is 146.88 um by 218.16 um (32,043 um2).
+The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. The outline is fixed at the RTL freeze for six tables. It allows 5,078 um2 of synthesised cells (ABC's buffers left out, as the floorplan removes them) beside the sixteen macros of 10,553.7 um2, so the core is 136.512 um wide and 205.2 um high on the site and row grid (28,012 um2, 55.8%). The die adds 2.16 um on every side and is 140.832 um by 209.52 um (29,507 um2), within the die area limit of 29,508 um2.
 
 The macros stand upright because their pins all lie on one long edge, on M4, which runs horizontally. They form four columns, each facing a logic spine with its pin edge, and the columns stand back to back in pairs:
 

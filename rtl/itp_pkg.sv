@@ -1,7 +1,7 @@
 package itp_pkg;
 
   // sizing
-  localparam int NUM_TAGGED_TABLES = 7;
+  localparam int NUM_TAGGED_TABLES = 6;
   localparam int NUM_TABLES = NUM_TAGGED_TABLES + 1;
   localparam int NUM_THREADS = 2;
 

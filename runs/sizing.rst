@@ -30,3 +30,21 @@ Tagged tables  Instances after the     Buffers       Utilisation      Worst setu
 Hold repair ended differently in the three runs. At 6 tables it met hold with 2,703 buffers, and at 8 tables with 3,531 buffers (runs/flow-clock-tree.rst). At 7 tables it stopped after 102 buffers with the worst hold slack at -105 ps on a scan input (`RSZ-0064 Unable to repair all hold checks within margin`), so its 48,331 instances leave out the hold buffers that the block still needs. The same stop was seen again from a clean checkout of commit 916adde. Between the two runs that met hold, 7 tables are expected near 48,600 instances (the mean of 45,872 and 51,395), the nearest of the three counts to 48,000, so `NUM_TAGGED_TABLES` is 7. The block then has 18 SRAM macros, a provider field of 3 bits and a metadata width of 203 bits. The count rests on that interpolation until a 7-table run meets hold, and it is checked again at the first routed run. The floorplan script placed all three counts in their columns without a change, which covers the review's DR10 for 6 to 8 tables.
 
 The figures are the flow's own reports (`build/itp/reports/place.txt` and `clock_tree.txt`), at the slow corner with 40 ps uncertainty and 5% derates, before extraction. The setup miss of the 6-table tree run (-81.5 ps) was not investigated.
+
+Six tables after the release run
+--------------------------------
+
+The release run (Release run: clean checkout to sign-off, section Stages, at commit bd28596) routed the seven-table block to 49,668 instances, 3.5% over the planned 48,000. From the clock tree (48,884) to the routed block it added 784 instances. Six tables measured 45,872 instances after the tree in the second pass above. With an increment of about 800 from the tree to routing, and some room for the hold buffers that a full repair adds, six tables are expected near 46,700 to 47,500 routed instances, which is nearer 48,000 than the seven-table count. `NUM_TAGGED_TABLES` is therefore 6.
+
+=========================  ====================  ======================
+Quantity                   Seven tables          Six tables
+=========================  ====================  ======================
+instances after the tree   48,884 (release)      45,872 (second pass)
+routed instances           49,668 (release)      46,700 to 47,500, expected
+SRAM macros                18                    16
+metadata width             203                   176
+die                        146.88 x 218.16 um    140.832 x 209.52 um
+die area                   32,043 um2            29,507 um2
+=========================  ====================  ======================
+
+Six tables give exactly the sixteen macros of the specification and about 8% less die area. The six-table figures are an estimate, because no six-table block has been routed. The next release run is to report the routed six-table instance count.

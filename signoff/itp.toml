@@ -55,7 +55,7 @@ reason = "kinds 0 and 2 train and kinds 1 and 3 only free a slot, so bit 0 alone
 
 [[allow]]
 what = "unread_input"
-names = ["retire_meta[25]", "retire_meta[52]", "retire_meta[79]", "retire_meta[106]", "retire_meta[133]", "retire_meta[160]", "retire_meta[187]"]
+names = ["retire_meta[25]", "retire_meta[52]", "retire_meta[79]", "retire_meta[106]", "retire_meta[133]", "retire_meta[160]"]
 reason = "training takes the provider field and each table's useful bit, never the per-table hit bits"
 
 [[crossing]]
