@@ -203,7 +203,7 @@ Module               Function
 `itp_sram_128x64`    wrapper of `fakeram7_128x64`
 `itp_clock_gate`     wrapper of the kit's ICG cell
 `itp_sync`           two-flop synchroniser
-`itp_reset_sync`     core reset synchroniser
+`itp_reset_sync`     reset synchroniser, one for the core and one for the ready gates
 ===================  ==========================================================================
 
 Clocking and resets
@@ -218,6 +218,8 @@ scan shift     both         10 ns, in phase         every scan flop, mode `shift
 =============  ===========  ======================  ============================================
 
 Only two kinds of signal cross between the domains: single-bit requests and acknowledges through `itp_sync`, and hold registers that are stable while the request that qualifies them is high. The interface specification gives the resets.
+
+The core reset is released by `u_reset_sync`, whose output reaches every core register through the reset's buffer tree. The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of the release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies fall at once. They can be released one cycle apart when `rst_n` rises near a clock edge, which is harmless because the registered readies stay low until the table clear ends.
 
 Floorplan
 ---------

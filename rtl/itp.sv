@@ -67,6 +67,17 @@ module itp
     .reset(reset)
   );
 
+  // ready reset
+  // own synchroniser, so that the ready ports never wait on the core reset's buffer tree
+  // a release one cycle apart from the core reset is safe, as the registered readies stay low through the table clear
+  logic ready_reset;
+
+  itp_reset_sync u_ready_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset(ready_reset)
+  );
+
   // readies
   logic [NUM_THREADS-1:0] fetch_ready_register;
   logic resolve_ready_register;
@@ -75,9 +86,9 @@ module itp
   logic retire_accept;
   logic retire_update;
 
-  assign fetch_ready = fetch_ready_register & {NUM_THREADS{!reset}};
-  assign resolve_ready = resolve_ready_register && !reset;
-  assign retire_ready = retire_ready_register && !reset;
+  assign fetch_ready = fetch_ready_register & {NUM_THREADS{!ready_reset}};
+  assign resolve_ready = resolve_ready_register && !ready_reset;
+  assign retire_ready = retire_ready_register && !ready_reset;
   assign resolve_accept = resolve_valid && resolve_ready;
   assign retire_accept = retire_valid && retire_ready;
 

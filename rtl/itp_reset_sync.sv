@@ -7,7 +7,8 @@ module itp_reset_sync (
   // asynchronous set so that reset asserts without a clock
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // kept, because synthesis would otherwise merge the core and ready copies into one chain
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stages <= 2'b11;
     end else begin
