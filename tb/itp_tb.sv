@@ -123,6 +123,10 @@ module itp_tb;
   int site_visits [2][SITES];
   int site_count = 24;
   bit call_heavy = 0;
+  bit server_mix = 0;
+  int server_jump_percent = 30;
+  int server_direct_call_percent = 25;
+  int server_indirect_call_percent = 10;
   bit loop_mode = 0;
   int loop_position [2];
   int loop_length = 24;
@@ -176,6 +180,11 @@ module itp_tb;
   int measure_count = 0;
   int measure_latency = 0;
   int measure_transfers = 0;
+  int measure_retires = 0;
+  int measure_training = 0;
+  int measure_training_mispredicts = 0;
+  int measure_retire_stalls = 0;
+  int measure_idle_at_limit = 0;
 
   // fabric registers as the testbench expects them
   logic [2:0] shadow_control;
@@ -361,6 +370,14 @@ module itp_tb;
                  retire_thread, retire_kind, model.threads[retire_thread].in_use, cycle, retire_target,
                  retire_meta[BASE_INDEX_LSB +: 9]);
       model.accept_retire(retire_thread, fabricated_retire ? null : retire_record, retire_kind, retire_mispredict, retire_target, retire_meta);
+      if (measure_on) begin
+        measure_retires++;
+        if (retire_kind == 0 || retire_kind == 2) begin
+          measure_training++;
+          if (retire_mispredict)
+            measure_training_mispredicts++;
+        end
+      end
       retires_accepted++;
       last_retire_cycle = cycle;
       if (retire_limit > 0)
@@ -368,6 +385,11 @@ module itp_tb;
       if (fabricated_retire)
         fabricated_retire = 0;
     end
+    if (measure_on && retire_valid && !retire_ready)
+      measure_retire_stalls++;
+    if (measure_on && measure_first >= 0 && !(fetch_valid && fetch_ready[fetch_thread])
+        && (model.threads[0].in_use == 63 || model.threads[1].in_use == 63))
+      measure_idle_at_limit++;
     if (fetch_valid && fetch_ready[fetch_thread]) begin
       record = model.accept_lookup(fetch_thread, fetch_kind, fetch_pc);
       record.truth = fetch_truth;
@@ -640,6 +662,13 @@ module itp_tb;
           kind = 0;
         else if (call_heavy)
           kind = kind < 10 ? 0 : kind < 50 ? 1 : kind < 60 ? 2 : 3;
+        else if (server_mix) begin
+          // kinds follow the site position, so the mix is exact for every draw of sites
+          kind = 100 * s / count;
+          kind = kind < server_jump_percent ? 0
+               : kind < server_jump_percent + server_direct_call_percent ? 1
+               : kind < server_jump_percent + server_direct_call_percent + server_indirect_call_percent ? 2 : 3;
+        end
         else
           kind = kind < 35 ? 0 : kind < 55 ? 1 : kind < 75 ? 2 : 3;
         site_pc[t][s] = pc;
@@ -2124,6 +2153,48 @@ module itp_tb;
     wait_cycles(300);
   endtask
 
+  // both threads always requesting, pred_ready high, no resolve; lookups per cycle from the first to the last acceptance
+  task automatic measure_window(int sites, int backlog, int warmup, int length, output real rate);
+    int limit;
+    quiet();
+    drain();
+    make_sites(sites, 20, 0, 0);
+    traffic(100, backlog > 0 ? 0 : 100, 0, 0, 100);
+    pred_ready_force = 1;
+
+    // retires start once each thread holds the backlog, so a retire shortfall reaches the slot limit inside the window
+    limit = 0;
+    while (backlog > 0 && (model.threads[0].in_use < backlog || model.threads[1].in_use < backlog)) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 400)
+        stop_bench($sformatf("threads hold %0d and %0d slots, backlog %0d", model.threads[0].in_use, model.threads[1].in_use, backlog));
+    end
+    retire_percent = 100;
+    wait_cycles(warmup);
+    measure_start = cycle;
+    measure_first = -1;
+    measure_last = -1;
+    measure_count = 0;
+    measure_latency = 0;
+    measure_transfers = 0;
+    measure_retires = 0;
+    measure_training = 0;
+    measure_training_mispredicts = 0;
+    measure_retire_stalls = 0;
+    measure_idle_at_limit = 0;
+    measure_on = 1;
+    wait_cycles(length);
+    measure_on = 0;
+    rate = real'(measure_count) / real'(measure_last - measure_first + 1);
+    $display("window of %0d cycles after %0d of warm-up from %0d slots in use: %0d lookups, %0d retires (%0.3f per cycle), %0d of kinds 0 and 2 (%0.3f per cycle, %0d mispredicted), retire_ready low under a retire in %0d cycles, %0d cycles without a lookup, %0d of them at the slot limit",
+             length, warmup, backlog, measure_count, measure_retires, real'(measure_retires) / real'(length), measure_training,
+             real'(measure_training) / real'(length), measure_training_mispredicts, measure_retire_stalls,
+             measure_last - measure_first + 1 - measure_count, measure_idle_at_limit);
+    model.check(measure_count > 1000 && measure_transfers > 1000,
+                $sformatf("window held %0d lookups and %0d transfers", measure_count, measure_transfers));
+  endtask
+
   task automatic test_workload();
     real rate;
     power_up(4);
@@ -2141,24 +2212,20 @@ module itp_tb;
     write_config(3'h7, 9'h1ff, 1);
     wait_cycles(600);
 
-    // measurement window: both threads always requesting, pred_ready high, no resolve
-    quiet();
-    drain();
+    // call-heavy window from a drained state
     call_heavy = 1;
-    make_sites(24, 20, 0, 0);
-    traffic(100, 100, 0, 0, 100);
-    pred_ready_force = 1;
-    measure_start = cycle;
-    measure_on = 1;
-    wait_cycles(1200);
-    measure_on = 0;
-    rate = real'(measure_count) / real'(measure_last - measure_first + 1);
+    measure_window(24, 0, 0, 1200, rate);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     $display("FIGURE max_latency_cycles %0d", measure_latency);
-    model.check(measure_count > 1000 && measure_transfers > 1000,
-                $sformatf("window held %0d lookups and %0d transfers", measure_count, measure_transfers));
     model.check(rate >= 1.0, $sformatf("%0.3f lookups per cycle", rate));
     model.check(measure_latency <= 5, $sformatf("latency %0d cycles", measure_latency));
+
+    // server mix, 40% of retires training, from 60 slots in use per thread
+    call_heavy = 0;
+    server_mix = 1;
+    measure_window(20, 60, 500, 2000, rate);
+    $display("FIGURE lookups_per_cycle_indirect %0.3f", rate);
+    model.check(rate >= 1.0, $sformatf("%0.3f lookups per cycle on the server mix", rate));
 
     traffic(100, 100, 12, 4, 90);
     wait_cycles(1000);
