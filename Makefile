@@ -25,7 +25,7 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree global_route detail_route finish signoff ci-flow clean-itp picture
+.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route eco finish signoff ci-flow clean-itp picture
 all: finish
 
 tech:
@@ -62,9 +62,15 @@ clock_tree: place
 	  flow/checks.tcl flow/scan.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/placed.odb -- \
 	  $(OPENROAD) flow/clock_tree.tcl
 
-global_route: clock_tree
+shift_hold: clock_tree
+	@$(STAGE) shift_hold $(BUILD_DIR)/shift_hold.odb "" flow/shift_hold.tcl flow/reports.tcl \
+	  flow/checks.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(SDC_SHIFT) /opt/signoff/sdc.tcl \
+	  $(BUILD_DIR)/clock_tree.odb $(BUILD_DIR)/clock_tree_slow.spef $(BUILD_DIR)/clock_tree_fast.spef -- \
+	  $(OPENROAD) flow/shift_hold.tcl
+
+global_route: shift_hold
 	@$(STAGE) global_route $(BUILD_DIR)/global_route.odb "" flow/global_route.tcl flow/reports.tcl \
-	  flow/checks.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/clock_tree.odb -- \
+	  flow/checks.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/shift_hold.odb -- \
 	  $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -72,9 +78,15 @@ detail_route: global_route
 	  $(BUILD_DIR)/global_route.odb -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
-finish: detail_route
+# the last misses, repaired on the routed database with its extracted parasitics
+eco: detail_route
+	@$(STAGE) eco $(BUILD_DIR)/eco.odb "" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
+	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb -- \
+	  $(OPENROAD) flow/eco.tcl
+
+finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/routed.odb -- \
+	  $(BUILD_DIR)/eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
 	  $(PIN) flow/gds.sh $(BUILD_DIR)
@@ -97,3 +109,5 @@ ci-flow: global_place
 
 clean-itp:
 	rm -rf $(BUILD_DIR)
+
+include flow/views.mk

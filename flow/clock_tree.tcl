@@ -35,6 +35,64 @@ scan_restitch 8
 global_connect
 estimate_parasitics -placement
 
+proc rise_arrival {iterm corner {clock clk}} {
+  # arrivals are read from the graph, so bring it up to date first
+  sta::worst_slack_cmd max
+  set pin [get_pins [$iterm getName /]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# register clock pins below a clock net, through the tree's buffers
+proc leaf_pins {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $::tech(clock_buffers) $master] >= 0} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+          lappend leaves $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc mean_leaf_arrival {net corner clock} {
+  set times [lmap iterm [leaf_pins $net] {rise_arrival $iterm $corner $clock}]
+  return [expr {[tcl::mathop::+ {*}$times] / max(1, [llength $times])}]
+}
+
+# a chain of buffers ahead of a clock pin, one at a time while the leaves stay short of the
+# target by more than half the last buffer's delay
+proc delay_clock {pins net corner clock target prefix} {
+  set mean [mean_leaf_arrival $net $corner $clock]
+  set added 0
+  set step 0.0
+  while {$added < 24 && $target - $mean > $step / 2} {
+    set name ${prefix}_$added
+    # one name at a time: a list of escaped names is quoted again on the way
+    set load_pins [lmap pin $pins {get_pins [$pin getName /]}]
+    insert_buffer -load_pins $load_pins -buffer_cell $::tech(sram_clock_buffer) \
+      -buffer_name $name -net_name ${name}_clock
+    # the command numbers the new net, so take it from the pin that the buffer now drives
+    [[lindex $pins 0] getNet] setSigType CLOCK
+    incr added
+    set later [mean_leaf_arrival $net $corner $clock]
+    set step [expr {$later - $mean}]
+    set mean $later
+  }
+  return [list $added $mean]
+}
+
 # taps on the register tree: only buffers from the port, never behind a clock gate
 proc tree_taps {port_net} {
   set taps {}
@@ -54,14 +112,6 @@ proc tree_taps {port_net} {
     set nets $next
   }
   return $taps
-}
-
-proc rise_arrival {iterm corner} {
-  # arrivals are read from the graph, so bring it up to date first
-  sta::worst_slack_cmd max
-  set pin [get_pins [$iterm getName /]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
 
 # each SRAM about 50 ps ahead of the registers' mean, through its own buffer beside the pin:
@@ -125,6 +175,33 @@ set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
 global_route -resistance_aware
 read_routed_parasitics clock_tree
+
+# gated branches that the builder left early, such as the prediction queue's six gates at 355 to
+# 361 ps against the registers' 398 ps, and the port registers on them: buffers ahead of the gate
+set mean [mean_clock_arrival clk slow]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set before [mean_leaf_arrival $net slow clk]
+  if {$before > $mean - 15.0} continue
+  lassign [delay_clock [list [$inst findITerm CLK]] $net slow clk $mean "gate_delay_[$inst getId]"] added after
+  puts [format "  %-44s leaves at %.1f ps, %d buffers ahead of the gate, now %.1f ps" \
+    [$inst getName] $before $added $after]
+}
+set mean [mean_clock_arrival clk slow]
+
+# the hclk tree to the clk tree's mean: the tester clocks both in phase during shift, and in
+# func the AHB budgets are taken against the mean arrival, so the added latency costs nothing there
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_loads [lmap iterm [$hclk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set before [mean_clock_arrival hclk slow]
+lassign [delay_clock $hclk_loads $hclk_net slow hclk $mean hclk_delay] added after
+puts [format "hclk tree: leaves at %.1f ps, %d buffers at the root, now %.1f ps, clk at %.1f ps" \
+  $before $added $after $mean]
+global_connect
+detailed_placement
 
 # setup and hold at both corners, with this stage's margins
 set margins [dict get $::tech(margins) clock_tree]

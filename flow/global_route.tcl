@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
-load_checkpoint clock_tree $::tech(corners)
+load_checkpoint shift_hold $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
@@ -15,7 +15,9 @@ global_route -resistance_aware -congestion_report_file $::build/reports/congesti
 # repair on the routed parasitics
 read_routed_parasitics global_route
 set margins [dict get $::tech(margins) route]
-repair_design
+# with margin, because the release run's extraction found 536 pins over the slew limit that the
+# global-route estimate had passed, on long nets of big repair buffers across the macro columns
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin [dict get $margins setup]
 repair_timing -hold -hold_margin [dict get $margins hold]
 detailed_placement
