@@ -110,4 +110,4 @@ ci-flow: global_place
 clean-itp:
 	rm -rf $(BUILD_DIR)
 
-include flow/views.mk
+-include flow/views.mk
