@@ -33,7 +33,7 @@ Check                                        Kind         Rule
 readies after `rst_n`                        exact        low in reset and for 256 cycles after it, all risen by cycle 264
 `pred_thread`, `pred_ckpt`, order            exact        acceptance order, a discarded slot only in cycles n and n + 1
 held prediction                              exact        `pred_valid` and every field stable until transfer or discard
-latency                                      exact        at least 4 cycles, at most 5 in the workload window
+latency                                      exact        at least 4 cycles, at most 5 in the call-heavy window
 indices, tags, base index in `pred_meta`     exact        within the configurations that may be loaded (see below)
 provider field                               exact        highest tagged hit in the metadata
 return target and `pred_hit` of kinds 1, 3   exact        stack top before the pop, zero for a direct call
@@ -95,11 +95,25 @@ Run            Checks                                                           
                `hresetn` in each of 16 cycles of a commit (one whole
                configuration) and of 24 cycles of a debug read (no stale result)
 `workload`     the long-history loop, sustained traffic with retires, mispredicts,   DR2, DR9,           exact and
-               flushes, a commit and debug reads, a window of 1,200 cycles           throughput, power   allowed set
-               measuring lookups per cycle and latency                               activity
+               flushes, a commit and debug reads, a call-heavy window of 1,200       throughput, power   allowed set
+               cycles measuring lookups per cycle and latency, and a server-mix      activity
+               window of 2,000 cycles with 40% of retires training
 =============  ====================================================================  ==================  ============
 
-The `reset` run adds `+verilator+rand+reset+2`, so every flop and SRAM word starts random. The workload window begins from a drained state with a call-heavy mix (40% direct calls, 40% returns, 20% indirect branches), with both threads requesting in every cycle, `pred_ready` high and no resolve. It prints `FIGURE lookups_per_cycle` (lookups accepted over the cycles from the first to the last acceptance) and `FIGURE max_latency_cycles` (acceptance edge to transfer edge), and fails below 1.0 or above 5.
+The `reset` run adds `+verilator+rand+reset+2`, so every flop and SRAM word starts random. The workload run measures two windows, each with both threads requesting in every cycle, `pred_ready` high and no resolve. A window's rate is the number of lookups accepted over the cycles from the first to the last acceptance.
+
+==================================  ===================================================================  ==========
+Figure                              Window                                                               Fails
+==================================  ===================================================================  ==========
+`lookups_per_cycle`                 1,200 cycles from a drained state, call-heavy mix (40% direct         below 1.0
+                                    calls, 40% returns, 20% indirect branches, drawn per site)
+`max_latency_cycles`                the same window, acceptance edge to transfer edge                    above 5
+`lookups_per_cycle_indirect`        2,000 cycles after 500 of warm-up, server mix (30% indirect jumps,   below 1.0
+                                    25% direct calls, 10% indirect calls, 35% returns, set by site
+                                    position), retires held off until each thread has 60 slots in use
+==================================  ===================================================================  ==========
+
+In the server mix 40% of retires train the tables, and every retire of a prediction is presented as soon as it transfers, so the retire port is offered one update per cycle. The port takes at most one, so a retire refused while one waits is a slot that is never given back. The second window therefore starts near the slot limit, where a retire shortfall shows as lost lookups within a few cycles. From a drained state the 126 free slots would hide it for several thousand cycles. The run also prints the window's retires, training retires, mispredicts among them, refused retires and cycles without a lookup.
 
 Running
 -------
@@ -109,25 +123,27 @@ The bench is built with `verilator --binary --timing` over the files of `design.
 Results
 -------
 
-The figures below are from the RTL at seven tagged tables, built with Verilator 5.046. Every run also passes with `+seed=5 +verilator+rand+reset+2` and `+seed=9 +verilator+rand+reset+1`, which change the stimulus and start every flop and SRAM word random or at one.
+The figures below are from the RTL at six tagged tables (commit 2b2819b) and the bench of commit 21a9798, built with Verilator 5.046 by `signoff run signoff/itp.toml --only bench -j 2`, which fails on the `workload` run alone. Every other run also passes with `+seed=5 +verilator+rand+reset+2` and `+seed=9 +verilator+rand+reset+1`, which change the stimulus and start every flop and SRAM word random or at one.
 
-=============  ======  =======  ======  ========
-Run            Cycles  Lookups  Checks  Result
-=============  ======  =======  ======  ========
-`lookup`        7,688    4,882  36,830  pass
-`retire`        5,390    1,338  19,531  pass
-`force`         6,157    1,295  22,880  pass
-`repair`        5,742    2,982  22,046  pass
-`flush`        10,367    3,132  23,969  pass
-`exhaust`       2,658    1,327  10,446  pass
-`stall`         3,720    2,124  17,402  pass
-`ahb`           6,627    5,110  37,559  pass
-`debug`        19,394    2,486  57,342  pass
-`reset`        14,804    6,613  61,359  pass
-`workload`      6,930    4,420  32,669  pass
-=============  ======  =======  ======  ========
+=============  ======  ===========  ======  ==================
+Run            Cycles  Lookups      Checks  Result
+=============  ======  ===========  ======  ==================
+`lookup`        7,666        5,037  37,508  pass
+`retire`        5,380        1,338  19,491  pass
+`force`         5,408        1,133  20,039  pass
+`repair`        5,738        2,883  21,550  pass
+`flush`         7,763        2,382  18,251  pass
+`exhaust`       2,682        1,305  10,402  pass
+`stall`         3,721        2,127  17,488  pass
+`ahb`           6,537        5,045  37,127  pass
+`debug`        19,463        2,493  57,484  pass
+`reset`        14,791        6,520  60,841  pass
+`workload`      8,546  not printed  42,773  fail, server window
+=============  ======  ===========  ======  ==================
 
-The workload run gives 1.000 lookups per cycle and a latency of 4 cycles. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passes at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e.
+The call-heavy window gives 1.000 lookups per cycle and a latency of 4 cycles. The server window gives 0.975 lookups per cycle and fails, and with `+seed=5` and `+seed=9` it gives 0.937 and 0.989. The run stops at that check, so its cycle count is where it stopped. The run record Throughput under training gives the cause and the training rate up to which one lookup per cycle holds.
+
+The sign-off figures below are from seven tables and have not been measured at six. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passed at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e. The mutant check needs every run to pass with no mutant on, so it cannot pass at six tables while the server window fails.
 
 =============================  ============  =======
 Sign-off figure                Value         Commit
@@ -138,13 +154,13 @@ mutants caught, all            30 of 30      107f208
 mutants caught, control        20 of 20      107f208
 =============================  ============  =======
 
-The `workload` and `lookup` runs also pass in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
+Before the server window was added, the `workload` and `lookup` runs passed in scratch copies of the RTL at 5, 6 and 7 tables with the package edited, each with provider hits in its last table.
 
 Two faults were found in the RTL against the specification and are fixed. A base-table write of a correct prediction set the useful bit, which base entries must leave at zero (seen by the `debug` run as a debug read of a base entry returning bit 18 set). A retire of a thread with no slot in use trained the tables, where it must change nothing (seen by the `retire` run as a base entry written by such a retire).
 
 Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair. The two mutants that survived on commit fdd6640 were applied the same way. A checkpoint stack bank that is written in every repair read cycle fails the `repair` run through a wrong index after the second resolve of one slot, and a forced write of table 3 that leaves `lookup_taken` low fails the `force` run with no miss in its window.
 
-Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run, whose lookups read the bank in every cycle, holds a forced access to exactly one miss. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen, and such a mutant survived the run at eight tables. Retire throughput has no bound in the specification. With more than half of the lookups training a table, the first RTL sustained 0.88 lookups per cycle before the threads reached 63 slots in use, which is why the workload window starts from a drained state with the call-heavy mix. The gate-level runs are left to the sign-off flow.
+Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run, whose lookups read the bank in every cycle, holds a forced access to exactly one miss. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen, and such a mutant survived the run at eight tables. The specification sets no retire rate, but one lookup per cycle holds only while the retire queue keeps pace with the retires. Measured at six tables, it holds up to 0.15 training retires per cycle, and the server window at 0.40 fails. The gate-level runs are left to the sign-off flow.
 
 Coverage
 ~~~~~~~~

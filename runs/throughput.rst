@@ -1,0 +1,82 @@
+Throughput under training
+=========================
+
+The workload run measured 1.000 lookups per cycle on its call-heavy mix, while 0.882 was measured earlier on a mix in which more than half of the retires train the tables. The requirements hold throughput at one lookup per cycle with the threads alternating, for any table count. This record gives the cause of the drop, the second window that the workload run now measures, and the training rate up to which one lookup per cycle holds. Figures are at six tagged tables unless marked otherwise.
+
+Cause
+-----
+
+The fetch port loses cycles to the slot limit, and the slot limit is reached because training writes hold back retires. Credits and `pred_ready` play no part. In every window below `pred_ready` is held high, no thread ran out of credits, and every cycle without a lookup fell while a thread had 63 slots in use.
+
+1. The retire queue serves one update at a time. The head is popped only when every table it writes has been granted (`pop` in `rtl/itp_retire.sv`, line 180).
+2. A training write is granted only when the lookup in stage A reads the other bank of that table (`write_bank_idle`, line 336, used by `write_grant` on line 339). With a lookup in every cycle and the bank bit of each index spread evenly, a write is expected to wait two cycles, and an update that also allocates 8/3 cycles for the later of its two tables. The scheduler therefore drains at most about one update every two cycles while the fetch port is full.
+3. When more than six updates are held, `retire_ready` falls (line 264).
+4. The retire port takes at most one update per cycle, which is also the lookup rate, so a retire refused while one is waiting is a slot that is never given back. Once a thread holds 63 slots, `slot_available` in `rtl/itp_fetch_stage.sv` (line 172) is low and `fetch_ready` falls through `ready_choice` (line 179). From then on the lookup rate equals the rate at which the retire queue drains.
+
+A probe in a scratch copy of the bench read the RTL's own signals in the server window below. The retire queue held six or more updates in 106 of 2,000 cycles, `slot_available` was low in 52 and 48 cycles for threads 0 and 1, and neither thread's credit count reached zero.
+
+The free slots hide the loss for a long time. From a drained state a thread has 63 slots to lose, so a window that starts drained reads 1.000 until about 126 retires have been refused, which at the server mix takes several thousand cycles. A window of 1,500 cycles after 1,500 cycles of warm-up from a drained state read 1.000 on the server mix with 26 retires refused, while the same mix measured 0.984 after 20,000 cycles of warm-up.
+
+Mixes and the second window
+---------------------------
+
+Both windows have both threads requesting in every cycle, `pred_ready` high and no resolve. Every transferred prediction is retired in order, one per cycle at most, as the oldest of either thread, and a retire is marked as a mispredict when the prediction missed or gave the wrong target.
+
+============  ==============  ============  ==============  =======  =====  ===================
+Mix           Indirect jumps  Direct calls  Indirect calls  Returns  Sites  Retires that train
+============  ==============  ============  ==============  =======  =====  ===================
+call-heavy    10%             40%           10%             40%      24     20%, drawn per site
+server        30%             25%           10%             35%      20     40%, exact
+============  ==============  ============  ==============  =======  =====  ===================
+
+The call-heavy mix draws each site's kind at random, so the share seen in its window depends on the draw (89 of 1,194 retires trained, 0.074 per cycle). The server mix sets the kinds by site position, so its shares are exact for every draw. Its calls and returns balance, and its indirect branches (jumps and indirect calls) are 40% of lookups.
+
+The server window starts after each thread holds 60 slots, with retires held off until then, so a refused retire reaches the slot limit within a few cycles and the window reads the sustained rate. The window is 2,000 cycles long and follows 500 cycles of warm-up. It prints `FIGURE lookups_per_cycle_indirect` and fails below 1.0.
+
+Results
+-------
+
+The bench at commit 21a9798 on the RTL of commit 2b2819b, from `taskset -c 11-12 signoff run signoff/itp.toml --only bench -j 2 --out build/signoff-bench6`:
+
+=================================  ===========  ===========
+Figure                             Before       After
+=================================  ===========  ===========
+`lookups_per_cycle` (call-heavy)   1.000        1.000
+`max_latency_cycles`               4            4
+`lookups_per_cycle_indirect`       not run      0.975, fails
+=================================  ===========  ===========
+
+The workload run prints for the server window::
+
+    window of 2000 cycles after 500 of warm-up from 60 slots in use: 1950 lookups, 1950 retires
+    (0.975 per cycle), 789 of kinds 0 and 2 (0.395 per cycle, 271 mispredicted), retire_ready low
+    under a retire in 50 cycles, 50 cycles without a lookup, 50 of them at the slot limit
+    FIGURE lookups_per_cycle_indirect 0.975
+    BENCH FAIL cycle 8546: 0.975 lookups per cycle on the server mix
+
+The training rate was swept in a scratch copy of the bench, with the server mix's shares given by plusargs and calls balancing returns, on the RTL of commit a1ae2dc with `NUM_TAGGED_TABLES` set to 6. That RTL differs from commit 2b2819b only in the ready reset, which releases in the same cycle as the core reset. Each row is a window of 10,000 cycles after the same start from 60 slots per thread, for three seeds, so 10,000 lookups is one per cycle. The training rate is the number of retires of kinds 0 and 2 per cycle seen in the window.
+
+==============  ================  ========================  ===================
+Indirect jumps  Training retires  Lookups in the window     Retires refused
+and calls       per cycle         (seeds 1, 2, 3)           (seeds 1, 2, 3)
+==============  ================  ========================  ===================
+5%, 5%          0.092 to 0.106    10,000, 10,000, 10,000    0, 0, 0
+10%, 5%         0.150 to 0.154    10,000, 10,000, 10,000    0, 0, 0
+15%, 5%         0.203 to 0.205    10,000, 9,991, 10,000     0, 13, 4
+20%, 5%         0.244 to 0.250    9,949, 9,998, 9,996       51, 6, 4
+20%, 10%        0.294 to 0.304    9,985, 9,895, 9,959       19, 107, 41
+25%, 5%         0.297 to 0.307    9,989, 9,944, 9,962       13, 56, 42
+25%, 10%        0.345 to 0.348    9,849, 9,860, 9,871       151, 140, 133
+30%, 10%        0.386 to 0.393    9,789, 9,593, 9,742       211, 407, 258
+==============  ================  ========================  ===================
+
+The server window depends on the draw of sites and targets. With `+seed=5` and `+seed=9` the sign-off bench's own binary gives 0.937 and 0.989 lookups per cycle. The same window at seven tables, on the scratch bench with the package of commit a1ae2dc left at 7, gives 0.989, 0.979 and 0.975 for seeds 1, 5 and 9, so the shortfall does not come from the change of table count.
+
+Windows of 2,000 cycles at higher shares gave 0.902 lookups per cycle at 0.490 training retires per cycle and 0.857 at 0.497, where the queue's drain rate caps the training rate near one update every two cycles.
+
+One lookup per cycle held in every seed up to 0.15 training retires per cycle, with about one retire in seven training. At 0.20 one seed lost 9 lookups and the others had already refused retires, and a refused retire is never made up, so 0.15 is the highest rate measured to hold.
+
+Open items
+----------
+
+The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The mutant check needs every run to pass with no mutant on, so it cannot pass either, and it was not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe, but no RTL change was tried.
