@@ -143,7 +143,7 @@ Run            Cycles  Lookups      Checks  Result
 
 The call-heavy window gives 1.000 lookups per cycle and a latency of 4 cycles. The server window gives 0.975 lookups per cycle and fails, and with `+seed=5` and `+seed=9` it gives 0.937 and 0.989. The run stops at that check, so its cycle count is where it stopped. The run record Throughput under training gives the cause and the training rate up to which one lookup per cycle holds.
 
-The sign-off figures below are from seven tables and have not been measured at six. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passed at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e. The mutant check needs every run to pass with no mutant on, so it cannot pass at six tables while the server window fails.
+The sign-off figures below are from seven tables and have not been measured at six. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passed at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e. The coverage and mutant checks need every run to pass, so neither can pass at six tables while the server window fails. `signoff run signoff/itp.toml --only coverage -j 2` on commit f92e9c9 ended with an error on the `workload` run after 1,122 s and gave no coverage figures.
 
 =============================  ============  =======
 Sign-off figure                Value         Commit

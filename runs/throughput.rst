@@ -79,4 +79,4 @@ One lookup per cycle held in every seed up to 0.15 training retires per cycle, w
 Open items
 ----------
 
-The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The mutant check needs every run to pass with no mutant on, so it cannot pass either, and it was not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe, but no RTL change was tried.
+The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe, but no RTL change was tried.
