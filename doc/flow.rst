@@ -1,0 +1,182 @@
+Zephyr-ITP flow
+===============
+
+The block is implemented on the ASAP7 kit of OpenROAD-flow-scripts by the project's own flow: Yosys for synthesis and one OpenROAD Tcl script per stage, run by make from the committed files. This document is the reference for the technology set-up that every stage reads, with the reason for each setting.
+
+Technology set-up
+-----------------
+
+The set-up is generated at build time by `make tech`, which runs `flow/technology.tcl` in OpenROAD against the kit installed under `$FLOW_HOME/platforms/asap7`. It writes three files into the technology folder (`build/tech/` by default): `tech.tcl` with the views, cell lists, layers and limits, `margins.tcl` with the margins by stage, and `rc.tcl` with the per-layer RC. The margins have a file of their own, so that a change to them reruns only the stages that repair. No file of the kit is copied into the repository.
+
+Cell lists are found in the kit's LEF views by cell class or by name, so they follow the installed kit. The set-up only removes cells from what the kit offers or tightens its figures. The one setting that is less pessimistic than the kit is the clock tree stage's wire estimate (see Per-layer RC).
+
+Libraries and corners
+---------------------
+
+===================  ==========================================================  ==================================================
+Setting              Value                                                       Reason
+===================  ==========================================================  ==================================================
+flavours             LVT (`_ASAP7_75t_L`) first, SLVT (`_ASAP7_75t_SL`) second   Flops, clock cells, taps, ties and fill come from
+                                                                                 the first flavour, and repair may use the second.
+                                                                                 The kit defaults to RVT. The choice is not derived
+                                                                                 from a run of this block.
+Liberty groups       INVBUF, SIMPLE, AO, OA and SEQ of each flavour, NLDM        The kit's full set. Where the kit carries two dated
+                                                                                 SIMPLE views for a corner, the older is read,
+                                                                                 because the kit's own flow reads that one.
+corners              slow (SS), fast (FF) and typical (TT)                       Repair runs at slow and fast in one session. TT
+                                                                                 serves power and the views.
+macros               `fakeram_256x64`, `fakeram7_128x64`                         The kit's SRAM macros, which have a typical view
+                                                                                 only. The SDC derates them by 10% at every corner.
+flop mapping         the SS SEQ view of the first flavour                        Synthesis maps flops against the slow corner.
+site                 `asap7sc7p5t`, from the first cell LEF                      The kit's site.
+SLVT limit           32% of the standard cells                                   The specification's limit, reported at each stage.
+===================  ==========================================================  ==================================================
+
+Don't-use cells
+---------------
+
+The list is read by synthesis (ABC and flop mapping) and by every OpenROAD stage. A pattern that matches no view that is read does nothing.
+
+================================  ============  =====================================================================
+Pattern                           Origin        Reason
+================================  ============  =====================================================================
+`*x1p*_ASAP7*`, `*xp*_ASAP7*`     kit           The smallest drives crowd the pins. This is the kit's own reason,
+                                                and it was not measured on this block.
+`SDF*`, `ICG*`                    kit           Scan flops and clock gates are placed only by the flow's scan swap
+                                                and by the RTL's clock gate wrapper, never by synthesis or repair.
+`DFFHQx4_*`, `DFFLQx4_*`          block         These flops have no scan twin, so a flop mapped to them could not
+                                                join a chain.
+`DFFLQN*`                         block         Falling-edge flops have no scan twin of the same polarity in use.
+`*_ASAP7_75t_R`                   block         RVT is not read at all. It is listed so that a stray view cannot
+                                                bring it back.
+================================  ============  =====================================================================
+
+Clock cells
+-----------
+
+=====================  ==============================================  ===========================================================
+Setting                Cells                                           Reason
+=====================  ==============================================  ===========================================================
+tree buffers           `BUFx4`, `BUFx6f`, `BUFx8`, `BUFx10`,           LVT buffers only. The reason is general practice.
+                       `BUFx12`, `BUFx12f`, `BUFx16f` (LVT)
+root buffer            `BUFx16f_ASAP7_75t_L`                           It drives the whole trunk.
+SRAM clock buffer      `BUFx4_ASAP7_75t_L`                             It gives a small input load on the register tree and
+                                                                       drives the SRAM's 25 fF clock pin.
+RTL clock gate         `ICGx1_ASAP7_75t_L`                             Instantiated by the clock gate wrapper in the RTL.
+=====================  ==============================================  ===========================================================
+
+The tree is built without dummy loads, because the builder otherwise looks for an SLVT inverter that has no LEF view here (CTS-0118).
+
+Buffers
+-------
+
+==================  ==================================  =====================================================================
+Setting             Cell                                Reason
+==================  ==================================  =====================================================================
+port buffer         `BUFx4_ASAP7_75t_L`                 Placed on every input and output in placement, and on `scan_en`,
+                                                        which case analysis hides from `buffer_ports`. It is also the input
+                                                        driver that synthesis and the SDC assume.
+hold fix            chosen by `repair_timing -hold`     No stage passes a buffer list, so repair takes its own buffer from
+                                                        the cells that the don't-use list leaves. The kit's flow uses
+                                                        `BUFx2`.
+==================  ==================================  =====================================================================
+
+Physical cells
+--------------
+
+=============  ===============================================================  ==================================================
+Setting        Cells                                                            Reason
+=============  ===============================================================  ==================================================
+tap            `TAPCELL_ASAP7_75t_L`, also as the end cap                       The kit's tap. Taps stand 25 um apart, with rows
+                                                                                cut 2 um around the macros and dropped where they
+                                                                                are shorter than 14 um.
+tie            `TIEHIx1_ASAP7_75t_L`, `TIELOx1_ASAP7_75t_L`                     The kit's ties. Synthesis maps constants to them,
+                                                                                and each load gets a tie of its own beside it.
+fill           `FILLER`, `FILLERxp5`, `DECAPx1`, `DECAPx2`, `DECAPx4`,          The kit's fill list, found by the LEF class
+               `DECAPx6`, `DECAPx10` (LVT), with their SLVT twins               CORE_SPACER, without `DECAPx2b` as in the kit's
+                                                                                list. The SLVT twins are placed beside SLVT
+                                                                                cells, which the placer requires (DPL-0050).
+=============  ===============================================================  ==================================================
+
+Fill is placed before detailed routing, because decap cells added after it can break spacing to the wires. The final netlist leaves out taps and fill.
+
+Scan cells
+----------
+
+=================  =================================================  =============================================================
+Setting            Cells                                              Reason
+=================  =================================================  =============================================================
+scan swap          `DFFHQNx1`, `DFFHQNx2`, `DFFHQNx3` to `SDFHx1`,    Each rising-edge flop is replaced by the scan flop of the same
+                   `SDFHx2`, `SDFHx3` (LVT)                           drive after the floorplan.
+lockup latch       `DLLx1_ASAP7_75t_L`                                It holds the launching flop's bit through its clock's high
+                                                                      phase where a chain passes from one clock to the other.
+=================  =================================================  =============================================================
+
+Routing layers
+--------------
+
+=====================  ==========  ===========================================================================
+Setting                Layers      Reason
+=====================  ==========  ===========================================================================
+signal                 M2 to M7    The kit's routing range.
+clock                  M4 to M7    The kit's clock floor, because M2 and M3 are too resistive for the trunk.
+supply                 M8 and M9   They carry the supply mesh only, and the M9 straps are the block's pins.
+layer adjustment       0.25        The kit's global-route derating, on every signal layer.
+=====================  ==========  ===========================================================================
+
+Per-layer RC
+------------
+
+`rc.tcl` holds the estimate that every stage uses before extraction. It is built from the kit's `setRC.tcl`, which the kit gives as its correlation result over four other designs, with the M1 capacitance raised from a negative value to a minute positive one.
+
+=========================  ===================================================  ========================================================
+Item                       Value                                                Reason
+=========================  ===================================================  ========================================================
+M1 to M7, R and C          the kit's value, times this block's factor where     The factors come from OpenRCX on the routed signal nets
+                           the factor is above 1                                of the seven-table release build of commit bd28596. A
+                                                                                factor is never below 1, so a layer on which the kit
+                                                                                is pessimistic keeps the kit's value.
+signal wire estimate       the kit's value, times this block's factor           As for the layers.
+clock wire estimate        the kit's value, and M4's layer RC while the tree    M4 has about 20 ohm/um, where the kit's clock estimate
+                           is built                                             takes 51. This setting is less pessimistic than the kit.
+vias V1 to V8              the kit's values                                     They equal the extraction's via resistance.
+M8 and M9, R               8.4e-3 and 8.9e-3                                    The kit gives them no resistance, which stops the drop
+                                                                                analysis (PSM-0021).
+=========================  ===================================================  ========================================================
+
+The factors, the measurement behind them and the layers on which the kit's resistance stays above the extraction's are given in the correlation record ("Correlation of the flow's estimates with sign-off", section "Per-layer RC"), and the figures are taken from there. Note that ASAP7 has one extraction rules set, so the slow and fast corners see the same wires.
+
+Margins by stage
+----------------
+
+The margins are added to the SDC's own uncertainty, which is 40 ps of setup and 10 ps of hold on `clk` and 75 ps and 10 ps on `hclk`. Their derivation from this block's runs will be added to this section.
+
+===============  =========  ========  ======================================  ===============================================================
+Stage            Setup      Hold      Read by                                 Reason
+===============  =========  ========  ======================================  ===============================================================
+placement        30 ps      0 ps      setup repair in placement               The ideal clock hides skew and the wires are estimated. The
+                                                                              figure is general practice.
+clock tree       20 ps      8 ps      repair after the tree, and hold repair  About 20 ps of setup were lost from the tree to routing on
+                                      in mode shift                           other ASAP7 blocks, and hold inside a flat block reads 4 to 6
+                                                                              ps worse at sign-off. A wider hold margin would buffer every
+                                                                              scan input, whose clock-to-output at FF is 28 ps.
+route            10 ps      10 ps     repair at global routing and in the     Left for the extraction against the estimate. The figure is
+                                      ECO on the routed database              general practice.
+===============  =========  ========  ======================================  ===============================================================
+
+`repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
+
+Settings that no stage reads
+----------------------------
+
+The set-up also writes these lists, which no stage or check reads. They record the intended cells and can be removed or put to use.
+
+=========================  =======================================================
+Setting                    Content
+=========================  =======================================================
+`hold_buffers`             `BUFx2_ASAP7_75t_L`, `BUFx3_ASAP7_75t_L`
+`clock_tree_buffer`        `BUFx12_ASAP7_75t_L`
+`clock_inverters`          the `CKINVDCx` inverters (LVT)
+`clock_gates`              the `ICGx` clock gates (LVT)
+`decap_cells`              the decap cells of the fill list
+=========================  =======================================================
