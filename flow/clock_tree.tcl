@@ -200,6 +200,38 @@ set before [mean_clock_arrival hclk slow]
 lassign [delay_clock $hclk_loads $hclk_net slow hclk $mean hclk_delay] added after
 puts [format "hclk tree: leaves at %.1f ps, %d buffers at the root, now %.1f ps, clk at %.1f ps" \
   $before $added $after $mean]
+
+# an SRAM whose clock the routed tree delivers late moves its buffer up the register tree, one
+# buffer level (about 25 ps) at a time: on the estimate the taps were chosen about 40 ps too late
+set target [expr {$mean - $early}]
+dict for {inst net} $sram_clocks {
+  set pin [$inst findITerm clk]
+  set input ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+    }
+  }
+  set before [rise_arrival $pin slow]
+  set arrival $before
+  set levels 0
+  while {$levels < 4 && $arrival > $target + 12.5} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $::tech(clock_buffers) [[$driver getMaster] getName]] < 0} break
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr levels
+    set arrival [rise_arrival $pin slow]
+  }
+  puts [format "  %-44s clock at %.1f ps, %d levels up, now %.1f ps (target %.1f ps)" \
+    [$inst getName] $before $levels $arrival $target]
+}
 global_connect
 detailed_placement
 
