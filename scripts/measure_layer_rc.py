@@ -78,6 +78,8 @@ def read_spef(path):
                 net = None
             elif line.startswith("*CONN"):
                 section = None
+            elif section == "names" and line.startswith("*") and not line[1:2].isdigit():
+                section = None
             elif section == "names":
                 words = line.split()
                 if len(words) == 2:

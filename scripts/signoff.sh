@@ -29,6 +29,13 @@ check "four-state outputs after reset" bash scripts/check_four_state.sh
 check "utilization, outline, pin sides and chain balance" \
   env DATABASE="$database" openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 check "SLVT share" env DATABASE="$database" openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
+check "per-layer RC against OpenRCX" env BUILD=build openroad -python -exit scripts/check_correlation_rc.py
+check "worst path delays, routed estimate against extraction" \
+  env BUILD=build THREADS="$threads" python3 scripts/check_correlation_paths.py
+check "worst endpoint slack, clock tree against sign-off" \
+  env BUILD=build THREADS="$threads" python3 scripts/check_stage_slack.py
+check "no sign-off failure that was clean at the clock tree" \
+  env BUILD=build THREADS="$threads" python3 scripts/check_stage_new_failures.py
 
 echo
 printf '%s\n' "${results[@]}"
