@@ -175,6 +175,8 @@ A thread accepted in cycle n can be accepted again in cycle n + 2, so each threa
 
 Three credits per thread cover the five cycles that a request holds its queue place, so one lookup per cycle is sustained with a registered `fetch_ready`, and no prediction is lost when `pred_ready` falls.
 
+Training takes bank cycles that lookups leave free, so the retire queue drains about one update every two cycles while every cycle has a lookup. One lookup per cycle is sustained while training retires (kinds 0 and 2) arrive at up to 0.15 per cycle. The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.39 per cycle). Above 0.15 per cycle the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
+
 A repair occupies four cycles. The resolve is registered in the cycle after its acceptance (cycle 1), while both threads are not ready. The checkpoint is read in cycle 2, which has no lookup in stage A, and the key registers are restored at the end of cycle 3. The repaired thread is not ready in cycles 1 to 3, and the stack fold is recomputed in cycle 4, in which the thread can be accepted again. The other thread loses only cycle 1.
 
 After a core reset the table clear writes row i of every bank with zero in its cycle i, for 256 cycles, and the fetch, resolve and retire ports stay not ready until it ends.
@@ -221,10 +223,28 @@ Only two kinds of signal cross between the domains: single-bit requests and ackn
 
 The core reset is released by `u_reset_sync`, whose output reaches every core register through the reset's buffer tree. The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of the release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies fall at once. They can be released one cycle apart when `rst_n` rises near a clock edge, which is harmless because the registered readies stay low until the table clear ends.
 
+Clock tree
+----------
+
+The core clock reaches 7,217 register clock pins, one lockup latch and 16 SRAM clock pins over a core of about 136 um by 205 um, from its pin on the west edge. The fabric clock reaches 547 registers. Both trees are built of LVT buffers on M4 to M7, with the targets below at SS on the routed tree.
+
+==========================================  ==============================  ==========================================================
+Quantity                                    Target                          Reason
+==========================================  ==============================  ==========================================================
+Mean insertion delay of the clk registers   at most 400 ps                  the 5% derates cost about a tenth of the unshared tree on every setup path, which the stage margins carry up to 40 ps
+clk register arrivals, 5% to 95%            within 40 ps of the mean        two thirds of the port skew allowance, so that any register can drive a port
+Every port register                         within 62.5 ps of the mean      the port budgets are taken against the mean arrival, and 5% of the period is left to the tree
+SRAM clock pins                             30 to 70 ps before the mean     cycle A lends cycle B about 50 ps through the early SRAM clock, and the macros' input hold gains it
+Mean insertion delay of the hclk registers  within 25 ps of the clk mean    the tester clocks both trees in phase in mode `shift`
+Clock-pin slew at TT                        at most 60 ps                   the sign-off limit
+==========================================  ==============================  ==========================================================
+
+The insertion target follows from the outline. The farthest register lies about 240 um from the clock pin, the tree has a buffer level about every 30 um of trunk and four levels of clusters of up to 16 sinks below, and a clock gate above two thirds of the registers, so about 12 levels of about 25 ps at SS are expected, which is about 300 ps, with the detours round the macro columns on top. The clock tree stage builds the tree, then moves gated branches, the hclk root and the SRAM taps toward these targets on the routed tree.
+
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it. The outline is fixed at the RTL freeze for six tables. It allows 5,078 um2 of synthesised cells (ABC's buffers left out, as the floorplan removes them) beside the sixteen macros of 10,553.7 um2, so the core is 136.512 um wide and 205.2 um high on the site and row grid (28,012 um2, 55.8%). The die adds 2.16 um on every side and is 140.832 um by 209.52 um (29,507 um2), within the die area limit of 29,508 um2.
+The block is a 3:2 rectangle with its long edge west, facing fetch. Its core area is set at the floorplan so that the synthesised cells and the macros fill 56% of it, on the site and row grid, and the floorplan check holds the utilisation within one point of 56%. The outline is bounded at the RTL freeze for six tables: at most 5,078 um2 of synthesised cells (ABC's buffers left out, as the floorplan removes them) beside the sixteen macros of 10,553.7 um2, which gives a core of at most 136.512 um by 205.2 um and a die of at most 140.832 um by 209.52 um, within the die area limit of 29,508 um2. As built, the six-table netlist has 4,877.5 um2 of synthesised cells, so the core is 135.648 um wide and 205.2 um high (27,835 um2, 55.4%), and with 2.16 um on every side the die is 139.968 um by 209.52 um (29,326 um2).
 
 The macros stand upright because their pins all lie on one long edge, on M4, which runs horizontally. They form four columns, each facing a logic spine with its pin edge, and the columns stand back to back in pairs:
 
