@@ -103,15 +103,15 @@ The signed-off side of every check is ``final.odb`` with the sign-off SPEF of
 one corner, the SDC of the mode and clocks propagated, in a session with that
 corner's Liberty only. Sign-off reads its own rewritten copy of the sequential
 views, in which the clock gates lose the scan-enable condition of their arcs,
-and the checks read that copy too. Without it, 10,082 registers behind clock
-gates are not clocked in shift. With it, the checks' slack equals sign-off's
+and the checks read that copy too. Without it, 10,082 endpoints behind the
+clock gates are not timed in shift. With it, the checks' slack equals sign-off's
 own at every endpoint within 0.001 ps, in both modes at SS and FF.
 
 Results on the release build
 ----------------------------
 
-The checks ran on the release build of commit bd28596 with the scripts of the
-commit that adds them. Every one misses its target.
+The checks ran on the release build of commit bd28596 with the scripts of
+commit 466207c, from an empty output folder. Every one misses its target.
 
 ==================  ========================================================  ======
 Key                 Figure                                                    Result
@@ -198,8 +198,9 @@ shift setup at SS  0                    0
 shift hold at FF   249                  23 (none of them timed there)
 =================  ===================  ===================================
 
-The 23 in shift are registers behind clock gates, which the flow's own views
-leave unclocked in shift, so the flow never sees their hold. The worst new
+The 23 in shift are registers behind clock gates. With the kit's views, which
+the flow reads, only 7,651 of the 17,733 hold endpoints are timed in shift, so
+the flow never sees the hold of the others. The worst new
 failure in func is ``keys[0].u_key.stack_fold[8]$_SDFF_PP0_/D`` at -71.4 ps,
 with +13.8 ps at the clock tree.
 
