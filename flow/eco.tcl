@@ -24,32 +24,34 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# every cell as it stands, to find what the repair touched
+# every cell and net as it stands, to find what the repair touched
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
-# repair with the routes kept, and placement estimates for the nets that change
-remove_fillers
+# repair on the extraction with the global router idle: with its incremental mode started,
+# repair_timing asks it for routes that a routed database lacks (GRT-0703); the fillers go
+# after the repair, since removing cells from the annotated design stops it (EST-0104)
 lassign $::tech(signal_layers) bottom top
 lassign $::tech(clock_layers) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
-set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
-global_route -start_incremental
-
-# the incremental router leaves the parasitics to the global routes, which a routed database
-# lacks (EST-0104), so the extraction is read again over the placement estimate
-estimate_parasitics -placement
-foreach corner $::tech(corners) {
-  read_spef -corner $corner $::build/routed.spef
-}
 set margins [dict get $::tech(margins) route]
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin [dict get $margins setup]
 repair_timing -hold -hold_margin [dict get $margins hold]
 
 # only new and resized cells move in legalisation
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -68,8 +70,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# the wires of every net on a new, resized or moved cell are routed afresh
+# the wires of every net whose pins changed, or that reaches a new, resized or moved cell, are
+# routed afresh: the incremental router takes a net that is connected again after its start as changed
 set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,10 +94,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
+global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
