@@ -25,7 +25,7 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route eco finish signoff ci-flow clean-itp picture
+.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route eco finish signoff signoff-cases ci-flow clean-itp picture
 all: finish
 
 tech:
@@ -94,6 +94,14 @@ finish: eco
 # every stage, the sign-off run and the project's own checks on the finished block
 signoff: finish
 	THREADS=$(THREADS) $(PIN) scripts/signoff.sh
+
+# the negative cases of the views and of the correlation and stage checks, which need the routed and signed-off
+# block and so cannot run in CI, which stops at global placement
+signoff-cases: views
+	bash tests/cases/views_broken.sh
+	BUILD=build $(PIN) bash scripts/check_correlation_rc_fails.sh
+	BUILD=build THREADS=$(THREADS) $(PIN) bash scripts/check_correlation_paths_fails.sh
+	BUILD=build THREADS=$(THREADS) $(PIN) bash scripts/check_stage_fails.sh
 
 picture: runs/placed.png runs/final.png
 
