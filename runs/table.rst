@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Run 19 gives the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count.
 
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)   Hold (ps)    Overflow    DRC         Instances   Record
@@ -25,6 +25,13 @@ Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)
 17     f97159e (clean checkout)        7       clock tree    -52.6      -99.5      +8.0         0           not routed  48,884      runs/flow-release.rst
 18     f97159e (clean checkout)        7       global route  -12.5      -117.5     -4.1         0           not routed  49,668      runs/flow-release.rst
 19     bd28596, clone of f97159e      7       finish        -71.4      -4,849.1   -7.4         0           14          49,668      runs/flow-release.rst
+20     bd28596 placement, trial        7       clock tree    -52.6      -153.2     +8.0         0           not routed  not counted runs/clock-balance.rst
+21     bd28596 placement, trial        7       global route  -15.2      -73.1      -8.8         0           not routed  not counted runs/clock-balance.rst
+22     449b6d0 (clean checkout)        6       clock tree    -27.8      -27.8      +8.0         0           not routed  46,475      runs/flow-release-six.rst
+23     449b6d0 (clean checkout)        6       global route  -20.0      -465.5     -3.1         0           not routed  47,616      runs/flow-release-six.rst
+24     fef85a3 (clean checkout)        6       clock tree    -34.2      -34.2      +8.0         0           not routed  46,294      runs/flow-release-six.rst
+25     fef85a3 (clean checkout)        6       global route  -20.0      -506.6     +2.2         0           not routed  47,600      runs/flow-release-six.rst
+26     101de01, clone of fef85a3       6       finish        -53.8      -1,442.1   -8.7         0           0           47,600      runs/flow-release-six.rst
 =====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
