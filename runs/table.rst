@@ -3,36 +3,36 @@ Run table
 
 Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count.
 
-=====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
-Run    Commit                          Tables  Stage         WNS (ps)   TNS (ps)   Hold (ps)    Overflow    DRC         Instances   Record
-=====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
-1      3930aca, flow 188288a           6       placement     +27.2      0          not timed    not routed  not routed  41,680      runs/sizing.rst
-2      3930aca, flow 188288a           7       placement     +32.1      0          not timed    not routed  not routed  44,196      runs/sizing.rst
-3      3930aca, flow 188288a           8       placement     -42.1      -42.1      not timed    not routed  not routed  45,838      runs/sizing.rst
-4      ef7891a, tree in development    8       clock tree    -32.1      -136.1     -95.6        not routed  not routed  60,970      runs/flow-clock-tree.rst
-5      ef7891a, tree in development    8       clock tree    +12.2      0          +3.6         not routed  not routed  51,395      runs/flow-clock-tree.rst
-6      ef7891a, tree in development    6       clock tree    -81.5      -1,775.7   +8.0         not routed  not routed  45,872      runs/sizing.rst
-7      ef7891a, tree in development    7       clock tree    +5.1       0          -105.0       not routed  not routed  48,331      runs/sizing.rst
-8      916adde (clean checkout)        7       placement     +24.2      0          not timed    not routed  not routed  44,123      runs/placement.rst
-9      916adde (clean checkout)        7       clock tree    +5.1       0          -105.0       not routed  not routed  48,331      runs/placement.rst
-10     6dcaf41, raw global route       7       global route  -369.3     -61,429.8  -185.1       0           not routed  47,683      runs/clock-tree-routing.rst
-11     trial a, no repair              7       global route  -382.4     not read   -320.4       0           not routed  not counted runs/clock-tree-routing.rst
-12     trial b, no repair              7       global route  -178.0     not read   -160.5       0           not routed  not counted runs/clock-tree-routing.rst
-13     trial c, no repair              7       global route  -107.6     not read   -86.2        0           not routed  not counted runs/clock-tree-routing.rst
-14     2263b32                         7       clock tree    -40.2      -72.0      +8.0         0           not routed  49,010      runs/clock-tree-routing.rst
-15     2263b32                         7       global route  -378.5     -94,180.6  not read     0           not routed  49,658      runs/clock-tree-routing.rst
-16     9deef74, 3 threads              7       global route  -16.9      -213.7     -5.1         0           not routed  49,462      runs/clock-tree-routing.rst
-17     f97159e (clean checkout)        7       clock tree    -52.6      -99.5      +8.0         0           not routed  48,884      runs/flow-release.rst
-18     f97159e (clean checkout)        7       global route  -12.5      -117.5     -4.1         0           not routed  49,668      runs/flow-release.rst
-19     bd28596, clone of f97159e      7       finish        -71.4      -4,849.1   -7.4         0           14          49,668      runs/flow-release.rst
-20     bd28596 placement, trial        7       clock tree    -52.6      -153.2     +8.0         0           not routed  not counted runs/clock-balance.rst
-21     bd28596 placement, trial        7       global route  -15.2      -73.1      -8.8         0           not routed  not counted runs/clock-balance.rst
-22     449b6d0 (clean checkout)        6       clock tree    -27.8      -27.8      +8.0         0           not routed  46,475      runs/flow-release-six.rst
-23     449b6d0 (clean checkout)        6       global route  -20.0      -465.5     -3.1         0           not routed  47,616      runs/flow-release-six.rst
-24     fef85a3 (clean checkout)        6       clock tree    -34.2      -34.2      +8.0         0           not routed  46,294      runs/flow-release-six.rst
-25     fef85a3 (clean checkout)        6       global route  -20.0      -506.6     +2.2         0           not routed  47,600      runs/flow-release-six.rst
-26     101de01, clone of fef85a3       6       finish        -53.8      -1,442.1   -8.7         0           0           47,600      runs/flow-release-six.rst
-=====  ==============================  ======  ============  =========  =========  ===========  ==========  ==========  ==========  ============================
+===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
+Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC         Instances    Record
+===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
+1    3930aca, flow 188288a         6       placement     +27.2     0          not timed  not routed  not routed  41,680       runs/sizing.rst
+2    3930aca, flow 188288a         7       placement     +32.1     0          not timed  not routed  not routed  44,196       runs/sizing.rst
+3    3930aca, flow 188288a         8       placement     -42.1     -42.1      not timed  not routed  not routed  45,838       runs/sizing.rst
+4    ef7891a, tree in development  8       clock tree    -32.1     -136.1     -95.6      not routed  not routed  60,970       runs/flow-clock-tree.rst
+5    ef7891a, tree in development  8       clock tree    +12.2     0          +3.6       not routed  not routed  51,395       runs/flow-clock-tree.rst
+6    ef7891a, tree in development  6       clock tree    -81.5     -1,775.7   +8.0       not routed  not routed  45,872       runs/sizing.rst
+7    ef7891a, tree in development  7       clock tree    +5.1      0          -105.0     not routed  not routed  48,331       runs/sizing.rst
+8    916adde (clean checkout)      7       placement     +24.2     0          not timed  not routed  not routed  44,123       runs/placement.rst
+9    916adde (clean checkout)      7       clock tree    +5.1      0          -105.0     not routed  not routed  48,331       runs/placement.rst
+10   6dcaf41, raw global route     7       global route  -369.3    -61,429.8  -185.1     0           not routed  47,683       runs/clock-tree-routing.rst
+11   trial a, no repair            7       global route  -382.4    not read   -320.4     0           not routed  not counted  runs/clock-tree-routing.rst
+12   trial b, no repair            7       global route  -178.0    not read   -160.5     0           not routed  not counted  runs/clock-tree-routing.rst
+13   trial c, no repair            7       global route  -107.6    not read   -86.2      0           not routed  not counted  runs/clock-tree-routing.rst
+14   2263b32                       7       clock tree    -40.2     -72.0      +8.0       0           not routed  49,010       runs/clock-tree-routing.rst
+15   2263b32                       7       global route  -378.5    -94,180.6  not read   0           not routed  49,658       runs/clock-tree-routing.rst
+16   9deef74, 3 threads            7       global route  -16.9     -213.7     -5.1       0           not routed  49,462       runs/clock-tree-routing.rst
+17   f97159e (clean checkout)      7       clock tree    -52.6     -99.5      +8.0       0           not routed  48,884       runs/flow-release.rst
+18   f97159e (clean checkout)      7       global route  -12.5     -117.5     -4.1       0           not routed  49,668       runs/flow-release.rst
+19   bd28596, clone of f97159e     7       finish        -71.4     -4,849.1   -7.4       0           14          49,668       runs/flow-release.rst
+20   bd28596 placement, trial      7       clock tree    -52.6     -153.2     +8.0       0           not routed  not counted  runs/clock-balance.rst
+21   bd28596 placement, trial      7       global route  -15.2     -73.1      -8.8       0           not routed  not counted  runs/clock-balance.rst
+22   449b6d0 (clean checkout)      6       clock tree    -27.8     -27.8      +8.0       0           not routed  46,475       runs/flow-release-six.rst
+23   449b6d0 (clean checkout)      6       global route  -20.0     -465.5     -3.1       0           not routed  47,616       runs/flow-release-six.rst
+24   fef85a3 (clean checkout)      6       clock tree    -34.2     -34.2      +8.0       0           not routed  46,294       runs/flow-release-six.rst
+25   fef85a3 (clean checkout)      6       global route  -20.0     -506.6     +2.2       0           not routed  47,600       runs/flow-release-six.rst
+26   374264a, clone of fef85a3     6       finish        -53.8     -1,442.1   -8.7       0           0           47,600       runs/flow-release-six.rst
+===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
 
