@@ -1,46 +1,58 @@
 # Zephyr-ITP
 
-Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per 800 MHz core cycle from two SMT threads, predicts returns from a per-thread 32-entry return-address stack and indirect jumps and calls from seven tagged tables and a base table in eighteen SRAM macros, repairs its key state from per-branch checkpoints, and trains from an 8-entry retire queue. It is one flat block, `itp`, implemented on the ASAP7 kit with the project's own Yosys and OpenROAD Tcl flow.
+Zephyr-ITP is the indirect-branch target predictor of the server core. It accepts one lookup per 800 MHz core cycle from two SMT threads, predicts returns from a per-thread 32-entry return-address stack and indirect jumps and calls from six tagged tables and a base table in sixteen SRAM macros, repairs its key state from per-branch checkpoints, and trains from an 8-entry retire queue. It is one flat block, `itp`, implemented on the ASAP7 kit with the project's own Yosys and OpenROAD Tcl flow.
 
 ![routed block](runs/final.png)
 
-The block is not signed off. The release run (`make signoff` in a clean clone, runs/flow-release.rst) took it from the committed files through routing to a GDS, and its sign-off run ended in SIGNOFF FAIL, with 23 checks passed and routing, slack, clocks, electrical and record failed. The release clone held no pending list yet, and every failed item now has its row. The misses stand in `signoff/pending`: setup at SS after extraction (-71.4 ps), hold at FF (-7.4 ps), hold in scan shift mode, slew and capacitance limits after extraction, clock-pin slew and port-register skew, and 14 M4 spacing faults where two stacked SRAM macros meet. LVS, DRC, equivalence, gate-level simulation, crossings, the bench, coverage and mutants pass, and so do the project's own checks on the routed block (scan shift, four-state, floorplan and SLVT).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. The ECO stage that would repair on the extraction did not route and is left out of the chain. The project's own correlation and stage checks miss their targets (section Sign-off).
 
 ## Targets and results
 
-Each figure names the run that measured it. Figures before extraction are the flow's own timing at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views. They are estimates, not sign-off figures. The release run is `make signoff` in a clean clone (runs/flow-release.rst).
+Each figure names its run. The release run is `make signoff` in a clean clone of commit fef85a3 brought to 73fcad4. Figures before extraction are the flow's own timing at SS for setup and FF for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 lookup per cycle | 1.000 | sign-off bench, release run and CI run on commit 294225f |
-| Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run and CI run on commit 294225f |
-| Core clock 800 MHz, setup at SS | slack not negative | -12.5 ps at global routing, -71.4 ps after extraction (276 endpoints) | release run, sign-off `slack` |
-| Hold at FF, mode func | slack not negative | -4.1 ps at global routing, -7.4 ps after extraction (22 endpoints) | release run, sign-off `slack` |
-| Hold, mode shift | slack not negative | -183.8 ps at SS, -128.1 ps at FF | release run, sign-off `slack` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 14 M4 spacing faults after detailed routing | release run |
-| DRC | clean | the kit's deck passed on 66 of 330 windows; the router's own check left 14 M4 spacing faults | release run, sign-off `drc` and `routing` |
+| Throughput, call-heavy mix | 1 lookup per cycle | 1.000 | sign-off bench, release run |
+| Throughput, server mix | 1 lookup per cycle | 0.975 (missed; one lookup per cycle holds up to 0.15 training retires per cycle) | sign-off bench, release run; runs/throughput.rst |
+| Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run |
+| Core clock 800 MHz, setup at SS | slack not negative | -20.0 ps at global routing, -53.8 ps after extraction (187 endpoints) | release run, sign-off `slack` |
+| Hold, mode func | slack not negative | +2.2 ps at global routing, -8.7 ps at FF and -2.1 ps at TT after extraction | release run, sign-off `slack` |
+| Hold, mode shift | slack not negative | -9.3 ps at FF, met at SS and TT (was -183.8 ps at SS at seven tables) | release run, sign-off `slack` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 8 router passes | release run, sign-off `routing` |
+| Slew and capacitance limits | none over | 285 pins over the slew limit at SS, 13 over the capacitance limit | release run, sign-off `electrical` |
+| Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 135.3 ps on 6 of 7,764 pins; every port register within the limit | release run, sign-off `clocks` |
+| Clock insertion at SS | clk mean at most 400 ps, 5% to 95% within 40 ps, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 372.5 ps, 5% to 95% from 352.2 to 394.6 ps, hclk mean 375.6 ps, SRAMs 43 to 82 ps early at the tree | release run, global route and clock tree reports |
+| Placed instances | about 48,000 | 47,600 after routing (0.8% under) | release run |
+| Hand-off views | built and checked | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC; 30 checks passed | release run, `make views` |
+| Die area | at most 29,508 um2 | 29,326 um2 (core 135.648 x 205.2 um) | release run, floorplan |
+| Utilization | 56% at the floorplan | 55.4% at the floorplan, 62.9% after routing | release run |
+| DRC | clean | passed (the kit's deck) | release run, sign-off `drc` |
 | LVS | clean | passed (metal and vias traced to the cells' pins) | release run, sign-off `lvs` |
-| Gate-level simulation | every run passes | 22 of 22 on the synthesized and routed netlists, from three random starts and all ones | release run, sign-off `gatesim` |
-| Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 76.4 ps on 4 of 8,110 pins; one port register 99.1 ps early at SS | release run, sign-off `clocks` |
 | Equivalence of final and synthesized netlists | proved | proved (scan_en = 0) | release run, sign-off `equiv` |
-| Placed instances | about 48,000 | 49,668 after routing (sign-off counts 34,983 cells in the synthesized netlist) | release run |
-| Power | reported | 90.7 mW on the workload run (SRAMs from their Liberty only) | release run, sign-off `power` |
-| IR drop | at most 2% | passed | release run, sign-off `ir` |
-| Utilization | 56% at the floorplan | 55.9% at the floorplan, 62.8% after routing | release run |
-| SLVT share | at most 32% of cells | 10.3% of the standard cells after routing | release run, SLVT check |
-| Scan chains | 8, within 5% | 8 chains of 1,013 or 1,014 flops, one lockup latch | release run, floorplan check |
-| Scan shift | every chain shifts | 8 of 8 chains of the routed netlist, 1,079 or 1,080 bits each | release run, scan shift check |
-| Coverage | 90% of lines and branches | 586 of 586 lines, 205 of 205 branches | CI run on commit 294225f |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI run on commit 294225f |
+| Gate-level simulation | every run passes | 20 of 22 on the synthesized and final netlists; the two workload runs fail on the server mix | release run, sign-off `gatesim` |
+| Power | reported | not measured at six tables: the activity comes from the failing workload run (seven tables: 90.7 mW) | release run, sign-off `power` |
+| IR drop | at most 2% | not measured at six tables, for the same reason (seven tables: passed) | release run, sign-off `ir` |
+| SLVT share | at most 32% of cells | 11.0% of the standard cells after routing | release run, SLVT check |
+| Scan chains | 8, within 5% | 8 chains of 969 or 970 flops (7,759 scan flops) | release run, floorplan check |
+| Scan shift | every chain shifts | 8 of 8 chains of the routed netlist, 1,035 or 1,036 bits each | release run, scan shift check |
+| Coverage | 90% of lines and branches | not measured at six tables: the coverage run needs every run to pass (seven tables: 586 of 586 lines, 205 of 205 branches) | release run, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | not measured at six tables, for the same reason (seven tables: 30 of 30, 20 of 20) | release run, sign-off `mutants` |
+| correlation_rc | per-layer R and C within 10% | missed: M2 R 46.5% above OpenRCX | release run, `scripts/check_correlation_rc.py` |
+| correlation_paths | 1,000 worst path delays within 5% | missed: 157 beyond 5%, largest +56.9% | release run, `scripts/check_correlation_paths.py` |
+| stage_slack_cts | 200 worst endpoints within 30 ps | missed: 149 of 400 (setup and hold) beyond 30 ps | release run, `scripts/check_stage_slack.py` |
+| stage_new_failures | none | missed: 196 endpoints | release run, `scripts/check_stage_new_failures.py` |
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
-| `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree and global routing, each stage restarting from the last checkpoint whose inputs changed |
+| `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
 | `make finish` | detailed routing with fill, the final database, netlist, DEF and SPEF, and the GDS |
-| `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml` and the project's own checks on the finished block |
+| `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
+| `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
+| `make signoff-cases` | the negative cases of the views and of the correlation and stage checks, which need the routed block |
+| `make eco` | repair on the routed database with its extraction; out of the chain, because its detailed routing does not yet complete |
 | `make picture` | the pictures of the placement and of the finished layout in `runs/` |
 
 `THREADS` (8 by default) sets the thread count of every tool and pins the run to as many cores, because the placer and router give the same result only at the same thread count.
@@ -57,12 +69,16 @@ The project needs the tools of this machine: Yosys with `read_slang`, OpenROAD, 
 | four-state run in Icarus after reset | `scripts/check_four_state.sh` | no control output unknown |
 | utilization at the floorplan, outline, macro orientation, keep-outs, pin sides, routing layers and chain balance | `scripts/check_floorplan.tcl` | 56% within 1 point, 3:2, R0 or MY, no cell in a channel under 14 um, 8 chains within 5% |
 | SLVT share of the standard cells | `scripts/check_slvt.tcl` | at most 32% |
+| per-layer R and C of the set-up against OpenRCX on the routed signal nets (correlation_rc) | `scripts/check_correlation_rc.py` | within 10% |
+| 1,000 worst path delays at SS in func, global-route estimate against extraction (correlation_paths) | `scripts/check_correlation_paths.py` | within 5% |
+| 200 worst endpoints after the clock tree against sign-off (stage_slack_cts) | `scripts/check_stage_slack.py` | within 30 ps |
+| endpoints that fail at sign-off but were clean at the clock tree (stage_new_failures) | `scripts/check_stage_new_failures.py` | none |
 
-Each own check has a negative case that CI runs (`scripts/*_fails.sh` with `tests/cases/`). The block is flat, with no hardened partition, so the sign-off's timing of the whole layout is already the flat timing and no separate flat-timing script is needed. What fails stands in `signoff/pending` with its figure and cause.
+The floorplan, scan, four-state and SLVT checks have negative cases that CI runs (`scripts/*_fails.sh` with `tests/cases/`). The correlation and stage checks and the views need a routed and signed-off block, which CI does not build, so their negative cases run in `make signoff-cases` instead and are not part of CI. The block is flat, with no hardened partition, so the sign-off's timing of the whole layout is already the flat timing and no separate flat-timing script is needed. What fails stands in `signoff/pending` with its figure and cause, the project's own checks under their keys.
 
 ## RTL freeze
 
-The RTL is frozen at commit fdd6640 (`rtl/`, `models/` and `itp_pkg`'s seven tagged tables), the last commit that changed it. Later changes need a reason from a report, a review or a failing test. At the freeze the floorplan takes 5,078 um2 of synthesized standard cells (ABC's buffers left out; Yosys reports 17,235 um2 with the macros' Liberty area) and 11,958 um2 of macros (their LEF outlines). At 56% utilization that gives a core of 142.56 um by 213.84 um (30,485 um2) and a die of 146.88 um by 218.16 um (32,043 um2).
+The RTL is frozen at commit 2b2819b (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. It changed after the seven-table freeze at commit fdd6640 for two reports: the release run of bd28596 routed 49,668 instances, 3.5% over the planned 48,000 (runs/sizing.rst), and its clock tree report showed `retire_ready` leaving through the core reset's buffer tree 52.6 ps late. At the freeze the floorplan takes 4,877.5 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros, so at 56% the core is 135.648 um by 205.2 um and the die 139.968 um by 209.52 um (29,326 um2).
 
 ## Contents
 
@@ -81,9 +97,10 @@ The RTL is frozen at commit fdd6640 (`rtl/`, `models/` and `itp_pkg`'s seven tag
 
 ## Open work
 
-- Setup and hold after extraction: an ECO stage on the routed database is written but was not run in this release, so the last misses are open (`signoff/pending`).
-- Shift-mode hold: the `clk` tree reaches its registers about 250 ps after the `hclk` tree, which shift mode times as one clock. The two trees need balancing in shift, or the flow must repair hold in mode shift too.
-- The 14 M4 spacing faults lie where the top pin (`read_data[0]`) of a lower SRAM meets the macro stacked on it. The floorplan needs a gap between stacked macros.
-- The SRAM clocks were meant to be tapped about 50 ps early. With the deeper tree they are clocked from 354 to 482 ps at SS against a registers' mean of 412 ps, so the taps are not early yet.
-- `retire_ready` leaves through the core reset's buffer chain (20 buffers from `keys[0].u_key.reset`), a port path that missed setup by up to 52.6 ps at the clock tree. A reset copy of its own for the readies would need an RTL change after the freeze, with that report as its reason.
-- The sign-off records no figures yet (`runs/signoff.csv`), because no full run has passed.
+- Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Skipping writes that change no entry reached 0.998 and broke four tests, because an older write to the same entry can fall between the lookup and the retire. The retire path needs a faster drain, for example per-table write queues.
+- Repair on the extraction: the ECO stage repairs slew, capacitance, setup and hold on the routed block, but its incremental detailed routing stopped with connectivity breaks on untouched nets, so it is out of the chain (runs/flow-release-six.rst).
+- The scan_out ports are driven by the AND gates with scan_en, which global placement adds after the port buffers.
+- One prediction queue leaf has a clock-pin slew of 135 ps at TT.
+- The route setup margin of 10 ps is below the 34 ps that setup fell from global routing to the extraction (doc/flow.rst, section Margins by stage).
+- The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
+- The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
