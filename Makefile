@@ -78,16 +78,15 @@ detail_route: global_route
 	  $(BUILD_DIR)/global_route.odb -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
-# the last misses, repaired on the routed database with its extracted parasitics; not yet in the
-# chain to finish, because its detailed routing stopped on the routed block (checkConnectivity break)
+# the last misses, repaired on the extraction of the first route, then every net routed again
 eco: detail_route
 	@$(STAGE) eco $(BUILD_DIR)/eco.odb "" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
 	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 
-finish: detail_route
+finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/routed.odb -- \
+	  $(BUILD_DIR)/eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
 	  $(PIN) flow/gds.sh $(BUILD_DIR)

@@ -75,7 +75,7 @@ set_output_delay {*}$outside -max 560 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # clk: core reset
-# rst_n is asserted asynchronously and only reaches the reset synchroniser, so it has no input budget. Its paths are bounded to one core period instead, and the hold check is cut because release is resynchronised inside.
+# rst_n is asserted asynchronously and only reaches the two reset synchronisers of the core and of the ready ports, so it has no input budget. Its paths are bounded to one core period instead, and the hold check is cut because release is resynchronised inside.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

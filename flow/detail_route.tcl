@@ -11,9 +11,8 @@ check_placement -verbose
 
 lassign $::tech(signal_layers) bottom top
 set_routing_layers -signal $bottom-$top
-# the release run's violations stopped falling after pass 8 (14 left), and the router then
-# spent 57 more passes and two hours on them
-detailed_route -output_drc $::build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
-  -droute_end_iter 16
+# a route for the extraction that the ECO stage repairs on, which then routes every net again:
+# two passes took 39 minutes of the release run's 93 and left 5,381 faults, mostly local shorts
+detailed_route -output_drc $::build/reports/route_drc.rpt -verbose 1 -droute_end_iter 2
 
 write_db $::build/routed.odb

@@ -12,6 +12,24 @@ buffer_ports -inputs -outputs -buffer_cell $::tech(port_buffer)
 # buffered by hand and released for the electrical repair, then held again for timing
 insert_buffer -net scan_en -buffer_cell $::tech(port_buffer) -buffer_name scan_en_buffer -net_name scan_en_buffered
 unset_case_analysis [get_ports scan_en]
+
+# the scan outputs are constant under case analysis, so buffer_ports leaves them to the AND
+# gates with scan_en; each gets a port buffer at its pin, kept from the repairs by dont_touch
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set net [$port getNet]
+  insert_buffer -net [$net getName] -buffer_cell $::tech(port_buffer) -buffer_name scan_out_buffer \
+    -net_name scan_out_gated
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  set_dont_touch [get_cells [$buffer getName]]
+}
 repair_design
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement

@@ -164,12 +164,14 @@ lappend rc_lines "set_layer_rc -layer M9 -resistance 8.9e-3"
 set margins [dict create \
   place [dict create setup 30 hold 0] \
   clock_tree [dict create setup 20 hold 8] \
-  route [dict create setup 10 hold 10]]
+  route [dict create setup 10 hold 10] \
+  eco [dict create setup 10 hold 10]]
 # placement: the ideal clock hides skew and the wires are estimated
 # clock tree: about 20 ps of setup were lost from tree to route on ASAP7 blocks,
 #   and hold inside a flat block reads 4 to 6 ps worse at sign-off; a wider hold margin
 #   buffers every scan input, whose clock-to-output at FF is 28 ps
-# route: left for the extraction against the estimate
+# route: left for the extraction against the estimate, which the ECO stage repairs on
+# eco: left for the second route against the first, which differ in detours only
 set slvt_limit 0.32
 
 set tech_file [open $out_dir/tech.tcl w]
