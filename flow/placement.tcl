@@ -16,6 +16,7 @@ unset_case_analysis [get_ports scan_en]
 # the scan outputs are constant under case analysis, so buffer_ports leaves them to the AND
 # gates with scan_en; each gets a port buffer at its pin, kept from the repairs by dont_touch
 set block [ord::get_db_block]
+set scan_out_buffers {}
 foreach port [$block getBTerms] {
   if {![string match scan_out* [$port getName]]} continue
   set net [$port getNet]
@@ -28,8 +29,11 @@ foreach port [$block getBTerms] {
   }
   set pin [$port getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
-  set_dont_touch [get_cells [$buffer getName]]
+  lappend scan_out_buffers [$buffer getName]
 }
+# global_connect skips cells marked dont_touch, so their supplies are joined first
+global_connect
+set_dont_touch [get_cells $scan_out_buffers]
 repair_design
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
