@@ -30,6 +30,42 @@ clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(cloc
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+# a register that the builder leaves on a net that also feeds tree buffers sees the whole of
+# that net: on a prediction queue trunk of 110 um that was 135 ps of clock slew at TT, so such
+# registers move to the output of the nearest buffer on their net
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[lsearch -exact $::tech(clock_buffers) $master] >= 0} {
+      lappend buffers [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set shortest ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set shortest $distance
+        set nearest $buffer
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved_sinks
+  }
+}
+puts "clock tree: $moved_sinks registers moved from nets that feed tree buffers"
+
 # neighbours on a chain share a leaf, so shift paths need no hold buffers
 scan_restitch 8
 global_connect
