@@ -76,7 +76,34 @@ Windows of 2,000 cycles at higher shares gave 0.902 lookups per cycle at 0.490 t
 
 One lookup per cycle held in every seed up to 0.15 training retires per cycle, with about one retire in seven training. At 0.20 one seed lost 9 lookups and the others had already refused retires, and a refused retire is never made up, so 0.15 is the highest rate measured to hold.
 
+Write buffer per table
+----------------------
+
+The second attempt gave every table a write buffer of one entry (valid, bank, row, the entry fields and a wait counter of its own). The head handed each of its writes to the table's buffer when that buffer was empty or granted in the same cycle, and popped once both were handed over. Each buffer then wrote its table under the existing rules (the idle bank, forced after 16 cycles, the same priority order). The change was made in a scratch copy of `rtl/itp_retire.sv` on the RTL of commit 2b2819b and was not committed.
+
+The bench (`taskset -c 8-11 signoff run signoff/itp.toml --only bench -j 4 --out build/signoff-r8-buffers`) passed every run but the workload run, which printed::
+
+    window of 2000 cycles after 500 of warm-up from 60 slots in use: 1941 lookups, 1941 retires
+    (0.971 per cycle), 790 of kinds 0 and 2 (0.395 per cycle, 165 mispredicted), retire_ready low
+    under a retire in 59 cycles, 59 cycles without a lookup, 59 of them at the slot limit
+    FIGURE lookups_per_cycle_indirect 0.971
+
+================================================  ===========  ===============
+Figure                                            Commit       Write buffers
+                                                  2b2819b
+================================================  ===========  ===============
+`lookups_per_cycle_indirect`, bench seed          0.975        0.971, fails
+the same window, `+seed=5`                        0.937        0.990
+the same window, `+seed=9`                        0.989        0.996
+synthesised area with the macros (um2)            15,638.3     15,905.2
+standard cells                                    39,611       41,453
+================================================  ===========  ===============
+
+The buffers let writes to different tables drain side by side, but a table still takes at most one write in each cycle in which the lookup reads its other bank, about one every two cycles. The server mix sends most of its writes to few tables, so the queue still fills on the bench's seed. The 267 um2 of cells are also above what the fixed outline leaves, so the change was not taken. Which table binds was not measured.
+
 Open items
 ----------
 
-The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe, but no RTL change was tried.
+One lookup per cycle on the server mix needs more write bandwidth in each table, which a buffer for each bank of each table would give at about twice the cells of the single buffer, or fewer writes, such as no provider write when a correct prediction finds its confidence saturated and its useful bit set. The second changes the training rules, so the specification, the model of the testbench and the RTL would change together. Neither was tried.
+
+The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Two RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken) and the write buffers above (0.971).
