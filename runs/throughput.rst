@@ -101,9 +101,43 @@ standard cells                                    39,611       41,453
 
 The buffers let writes to different tables drain side by side, but a table still takes at most one write in each cycle in which the lookup reads its other bank, about one every two cycles. The server mix sends most of its writes to few tables, so the queue still fills on the bench's seed. The 267 um2 of cells are also above what the fixed outline leaves, so the change was not taken. Which table binds was not measured.
 
+Write buffer per bank
+---------------------
+
+The third attempt gave each table a buffer for each of its two banks, so that a table can take a write in every cycle in which the lookup leaves a bank with a waiting write idle. A row lies in one bank, so writes to a row stay in acceptance order. Each buffer keeps the 16-cycle forced write, and where both buffers of a table are forced in one cycle bank 0 goes first. It was made in a scratch clone and not committed. A probe in a scratch copy of the bench read the RTL's own signals in the server window, and its window line matched the sign-off bench's on both RTLs.
+
+======================================================  ===============  ===============
+Server window (2,000 cycles)                            Commit 3c5f6c7   Bank buffers
+======================================================  ===============  ===============
+lookups                                                 1,950            1,980
+cycles with 6 or more updates held                      106              54
+base table writes (bank 0, bank 1)                      789 (468, 321)   791 (299, 492)
+table 1 writes                                          268              233
+table 2 writes                                          2                2
+tables 3 to 6 writes                                    0                0
+cycles in which the head waited on the base table       771              373
+======================================================  ===============  ===============
+
+Every training retire of the window writes the base table (0.395 writes per cycle), and table 1 takes the allocations, so the base table binds, and its writes fall unevenly on its banks. The rows that are trained are the rows that are looked up, so the bank with the most writes is probably also the bank that the lookups read most. The lookups of each bank were not counted.
+
+The bench (`taskset -c 12-14 signoff run signoff/itp.toml --only bench -j 3 --out build/signoff-r8c`) passed every run but the workload run:
+
+=================================  ==========  =============  =============
+Server window                      Commit      One buffer     Bank buffers
+                                   2b2819b     per table      
+=================================  ==========  =============  =============
+bench seed                         0.975       0.971          0.990, fails
+`+seed=5`                          0.937       0.990          0.995
+`+seed=9`                          0.989       0.996          0.999
+synthesised area, macros included  15,638.3    15,905.2       16,298.2
+standard cells                     39,611      41,453         45,258
+=================================  ==========  =============  =============
+
+The bank buffers add 660 um2 of cells, about two and a half times what the fixed outline leaves, and their write data follows the late stage-A bank select, which was not timed. The change was not taken.
+
 Open items
 ----------
 
-One lookup per cycle on the server mix needs more write bandwidth in each table, which a buffer for each bank of each table would give at about twice the cells of the single buffer, or fewer writes, such as no provider write when a correct prediction finds its confidence saturated and its useful bit set. The second changes the training rules, so the specification, the model of the testbench and the RTL would change together. Neither was tried.
+The base table takes every training write of the server mix, and even a buffer for each of its banks leaves the window at 0.990. The remaining route is fewer writes, such as no provider write when a correct prediction finds its confidence saturated and its useful bit set. That changes the training rules, so the specification, the model of the testbench and the RTL would change together. It was not tried.
 
-The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Two RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken) and the write buffers above (0.971).
+The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Three RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971) and a write buffer per bank (0.990).
