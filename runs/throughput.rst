@@ -107,7 +107,7 @@ Write buffer per bank
 The third attempt gave each table a buffer for each of its two banks, so that a table can take a write in every cycle in which the lookup leaves a bank with a waiting write idle. A row lies in one bank, so writes to a row stay in acceptance order. Each buffer keeps the 16-cycle forced write, and where both buffers of a table are forced in one cycle bank 0 goes first. It was made in a scratch clone and not committed. A probe in a scratch copy of the bench read the RTL's own signals in the server window, and its window line matched the sign-off bench's on both RTLs.
 
 ======================================================  ===============  ===============
-Server window (2,000 cycles)                            Commit 3c5f6c7   Bank buffers
+Server window (2,000 cycles)                            RTL of 2b2819b   Bank buffers
 ======================================================  ===============  ===============
 lookups                                                 1,950            1,980
 cycles with 6 or more updates held                      106              54
