@@ -163,7 +163,7 @@ hold at global routing, on the estimate                -4.1 ps              +2.2
 hold after detailed routing, on the extraction         -7.4 ps              -6.0 ps
 =====================================================  ===================  ===================
 
-From global routing to the extraction the worst setup slack fell by 58.9 ps before the per-layer capacitance factors and by 33.8 ps after them, and the worst hold slack by 3.3 ps and 8.2 ps. The route margins of 10 ps therefore cover hold but not setup, and the ECO stage closes the rest on the extraction. On this evidence a later block should take a route setup margin of 35 ps. Between the clock tree and sign-off the 200 worst setup endpoints lost 44.5 ps on average and the 200 worst hold endpoints gained 33.6 ps (seven tables, correlation record, section "Endpoint slack after the clock tree"), but the global-route repair acts in between, so that change does not size the clock tree margin by itself. The placement margin of 30 ps left +17.6 ps and +24.1 ps at placement, and the two runs then lost 70 ps and 58 ps at the clock tree on single paths (the `retire_ready` port path through the reset's buffer tree at seven tables, since given a reset of its own, and one path from the key unit into the prediction queue at six), which are causes to fix rather than margin.
+From global routing to the extraction the worst setup slack fell by 58.9 ps before the per-layer capacitance factors and by 33.8 ps after them, and the worst hold slack by 3.3 ps and 8.2 ps. The route margins of 10 ps therefore cover hold but not setup. The ECO stage closes the rest on the extraction of a first route, and then routes every net again, so the route margin no longer has to cover the extraction. Between the clock tree and sign-off the 200 worst setup endpoints lost 44.5 ps on average and the 200 worst hold endpoints gained 33.6 ps (seven tables, correlation record, section "Endpoint slack after the clock tree"), but the global-route repair acts in between, so that change does not size the clock tree margin by itself. The placement margin of 30 ps left +17.6 ps and +24.1 ps at placement, and the two runs then lost 70 ps and 58 ps at the clock tree on single paths (the `retire_ready` port path through the reset's buffer tree at seven tables, since given a reset of its own, and one path from the key unit into the prediction queue at six), which are causes to fix rather than margin.
 
 ===============  =========  ========  ======================================  ===============================================================
 Stage            Setup      Hold      Read by                                 Reason
@@ -174,8 +174,10 @@ clock tree       20 ps      8 ps      repair after the tree, and hold repair  Ab
                                       in mode shift                           other ASAP7 blocks, and hold inside a flat block reads 4 to 6
                                                                               ps worse at sign-off. A wider hold margin would buffer every
                                                                               scan input, whose clock-to-output at FF is 28 ps.
-route            10 ps      10 ps     repair at global routing and in the     Left for the extraction against the estimate. The figure is
-                                      ECO on the routed database              general practice.
+route            10 ps      10 ps     repair at global routing                Left for the extraction against the estimate, which the ECO
+                                                                              stage repairs on. The figure is general practice.
+eco              10 ps      10 ps     repair in the ECO stage, on the         Left for the second route against the first, which take the
+                                      extraction of the first route           same placement and differ in detours only.
 ===============  =========  ========  ======================================  ===============================================================
 
 `repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
