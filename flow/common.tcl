@@ -60,3 +60,23 @@ proc read_routed_parasitics {stage} {
     read_spef -corner $corner $::build/${stage}_$corner.spef
   }
 }
+
+# parasitics of the routed wires by OpenRCX, with the set-up's via resistance on the cut layers, read for each corner
+# on top of the placement estimate, which then stands only for nets that a later repair adds
+proc read_extracted_parasitics {spef} {
+  set source [open $::env(TECH_DIR)/rc.tcl]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> cut kilohms]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $kilohms}]
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::tech(rcx_rules)
+  write_spef $spef
+  estimate_parasitics -placement
+  foreach corner $::tech(corners) {
+    read_spef -corner $corner $spef
+  }
+}

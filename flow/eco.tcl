@@ -5,19 +5,7 @@ load_checkpoint routed $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
-# parasitics of the routed wires, with the set-up's via resistance on the cut layers
-foreach line [split [string trim [read [open $::env(TECH_DIR)/rc.tcl]]] \n] {
-  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> cut kilohms]} {
-    [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $kilohms}]
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::tech(rcx_rules)
-write_spef $::build/routed.spef
-estimate_parasitics -placement
-foreach corner $::tech(corners) {
-  read_spef -corner $corner $::build/routed.spef
-}
+read_extracted_parasitics $::build/routed.spef
 puts "before the eco"
 report_worst_slack -max
 report_worst_slack -min

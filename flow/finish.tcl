@@ -12,8 +12,5 @@ set fill_cells [concat $::tech(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_
 write_verilog -remove_cells [concat $fill_cells $::tech(tap_cell)] $::build/final.v
 write_sdc -no_timestamp $::build/final.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::tech(rcx_rules)
-write_spef $::build/final.spef
-read_spef $::build/final.spef
+read_extracted_parasitics $::build/final.spef
 report_stage final
