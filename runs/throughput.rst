@@ -135,9 +135,39 @@ standard cells                     39,611      41,453         45,258
 
 The bank buffers add 660 um2 of cells, about two and a half times what the fixed outline leaves, and their write data follows the late stage-A bank select, which was not timed. The change was not taken.
 
+No write on a settled entry
+---------------------------
+
+The fourth attempt changes the training rule instead of the drain. The provider write is left out when the update is not a mispredict, the metadata's confidence is 3 and, for a tagged provider, the metadata's useful bit of that table is set, because the write would only restore the fields that the lookup read. Such an update writes no table and leaves the retire queue in the cycle after it reaches the head. The specification text, the reference model (`accept_retire` in `tb/itp_model.sv`, which then opens no bank window for the skipped write) and the RTL (`provider_settled` in `rtl/itp_retire.sv`, which clears the provider's bit of `update_tables`) were changed in scratch clones of commit 1c2af35, the model and the RTL separately from the rule's text, and were not committed.
+
+Unlike the first attempt, the rule keeps whatever the entry holds at the retire, even when another update or a region replacement has changed it since the lookup. With the model following the rule, the bench (`taskset -c 12-14 signoff run signoff/itp.toml --only bench -j 3 --out build/signoff-both`, 1,331 s) passed 13 of 15 items. The `force` run failed, because its step in which a correct retire rewrites the entry that every lookup reads retires a saturated entry, which now writes nothing::
+
+    BENCH FAIL cycle 820: training write of table 6: 0 lookups accepted in cycles 761 to 778 see the
+    table as a miss, expected 1
+
+The workload run passed its call-heavy window (1.000 lookups per cycle, 4 cycles of latency) and failed the server window::
+
+    window of 2000 cycles after 500 of warm-up from 60 slots in use: 1988 lookups, 1988 retires
+    (0.994 per cycle), 754 of kinds 0 and 2 (0.377 per cycle, 179 mispredicted), retire_ready low
+    under a retire in 12 cycles, 12 cycles without a lookup, 12 of them at the slot limit
+    FIGURE lookups_per_cycle_indirect 0.994
+
+=================================  ==========  =============  =============  =================
+Server window                      Commit      One buffer     Bank buffers   No write on a
+                                   2b2819b     per table                     settled entry
+=================================  ==========  =============  =============  =================
+bench seed                         0.975       0.971          0.990          0.994, fails
+`+seed=5`                          0.937       0.990          0.995          0.999
+`+seed=9`                          0.989       0.996          0.999          0.995
+synthesised area, macros included  15,638.3    15,905.2       16,298.2       15,659.1
+standard cells                     39,611      41,453         45,258         39,795
+=================================  ==========  =============  =============  =================
+
+The seeds 5 and 9 were run with the bench binary of that build (`+test=workload +seed=5`). The rule costs 21 um2 of cells. It removes most correct retires' writes, but the mispredicts of the window (179 to 272 of them) still write the provider and allocate. Which of the remaining writes hold the queue was not measured. Combined with the bank buffers it may reach one lookup per cycle, at the bank buffers' area, which the outline does not leave. The `force` run would also need a new step with a retire that writes. The change was not taken.
+
 Open items
 ----------
 
-The base table takes every training write of the server mix, and even a buffer for each of its banks leaves the window at 0.990. The remaining route is fewer writes, such as no provider write when a correct prediction finds its confidence saturated and its useful bit set. That changes the training rules, so the specification, the model of the testbench and the RTL would change together. It was not tried.
+The base table takes every training write of the server mix, and even a buffer for each of its banks leaves the window at 0.990. Leaving out the writes of settled entries, a change of the training rule, reached 0.994 on the bench seed. What remains is to drain the remaining writes faster within the outline.
 
-The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Three RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971) and a write buffer per bank (0.990).
+The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Four RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990) and no write on a settled entry (0.994, the `force` run broken).
