@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes.
 
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC         Instances    Record
@@ -32,6 +32,9 @@ Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Ho
 24   fef85a3 (clean checkout)      6       clock tree    -34.2     -34.2      +8.0       0           not routed  46,294       runs/flow-release-six.rst
 25   fef85a3 (clean checkout)      6       global route  -20.0     -506.6     +2.2       0           not routed  47,600       runs/flow-release-six.rst
 26   374264a, clone of fef85a3     6       finish        -53.8     -1,442.1   -8.7       0           0           47,600       runs/flow-release-six.rst
+27   1c2af35 (clean checkout)      6       clock tree    -49.2     -49.2      +8.0       0           not routed  46,420       runs/flow-release-eco.rst
+28   1c2af35 (clean checkout)      6       global route  -32.9     -56.7      +1.4       0           not routed  47,564       runs/flow-release-eco.rst
+29   1c2af35 (clean checkout)      6       ECO repair    +2.2      0          +10.0      0           not routed  not counted  runs/flow-release-eco.rst
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).

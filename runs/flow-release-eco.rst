@@ -1,0 +1,62 @@
+Release run with the ECO stage
+==============================
+
+`make signoff THREADS=8 CPUS=0-7` ran in a clean clone of commit 1c2af35 on cores 0 to 7. The flow is that of the release run at six tables (runs/flow-release-six.rst) with three changes: the ECO stage now belongs to the chain and routes every net again after its repair, a port buffer stands on each `scan_out`, and the clock tree stage moves the registers that the tree builder leaves on trunk nets to the nearest buffer. The RTL is that of the freeze. The stages up to global routing gave the same figures as an earlier start of the same flow at commit e3d412e, which a machine stop ended in detailed routing.
+
+Stages
+------
+
+==============  ===========  ===========  ===========  ============  ==========================================
+Stage           Time         Setup (ps)   Hold (ps)    Instances     Notes
+==============  ===========  ===========  ===========  ============  ==========================================
+synthesis       64 s                                   39,627 cells  15,638.3 um2 with the macros
+floorplan       18 s                                                 core 135.648 x 205.2 um, 55.4%
+global place    127 s
+placement       214 s        +24.1        not timed    42,314
+clock tree      952 s        -49.2        +8.0         46,420        2,883 hold buffers, 7 registers moved
+shift hold      39 s                      -39.2, +8.0                386 hold buffers in mode shift
+global route    876 s        -32.9        +1.4         47,564        457 hold buffers, no overflow
+detail route    6,599 s                                47,564        3 router passes, 4,627 faults left
+eco             see below    -50.4, +2.2  -6.4, +10.0                on the first route's extraction
+==============  ===========  ===========  ===========  ============  ==========================================
+
+The eco row gives the worst slack on the first route's extraction before and after the repair, at SS for setup and FF for hold in mode func. The instance counts include 4,286 taps and end caps and no fill.
+
+ECO stage
+---------
+
+The first detailed route stops after three passes (`-droute_end_iter 2`), since its wires serve only the extraction. The ECO stage read it as follows::
+
+   before the eco
+   worst slack max -50.45
+   worst slack min -6.45
+
+It repaired 167 slew and 10 capacitance violations (52 buffers, 34 cells resized), setup on 275 endpoints (23 buffers, 56 cells resized, 3 clones, 29 pin swaps) and hold on 408 endpoints with 695 hold buffers, which took the worst setup slack from +10.1 ps back to +2.2 ps::
+
+   after the repair
+   worst slack max 2.20
+   worst slack min 10.01
+
+Legalisation moved 861 new and resized cells by at most 17.7 um, with every other cell locked. Every signal and clock wire was then removed and the block routed again: global routing without overflow (31.7% of the resources on M2 to M7), 58,560 fill cells, and a second detailed route.
+
+The second route went as the first did for three passes and then kept falling, so the fresh guides serve it:
+
+=====  =================  ==========
+Pass   Faults after it    Time
+=====  =================  ==========
+0      26,848             about 20 min
+1      5,354              about 40 min
+2      4,567              about 35 min
+3      316
+4      53                 10.6 min
+5      8                  15.5 min
+6      5                  6.7 min
+7      5                  5.7 min
+=====  =================  ==========
+
+The five faults that remain from pass 6 on are on M2 and V3 (three end-of-line keep-outs, one end-of-line spacing and one cut spacing). Each later pass takes about six minutes on one thread, and the stage allows 16, so about an hour of the run goes on faults that no longer fall.
+
+What was not done
+-----------------
+
+The run was still in the second route's pass 8 when the working session had to close, so the finish stage, the GDS, the sign-off, the project's own checks, the views and the layout picture were not made on this flow. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run. The stages up to global routing are the same at the next start of the same commit, and the stage stamps let `make signoff` resume in a build folder that survives.

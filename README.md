@@ -4,7 +4,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. The ECO stage that would repair on the extraction did not route and is left out of the chain. The project's own correlation and stage checks miss their targets (section Sign-off).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction but did not reach the sign-off in its working session (section Open work). The project's own correlation and stage checks miss their targets (section Sign-off).
 
 ## Targets and results
 
@@ -48,11 +48,10 @@ Each figure names its run. The release run is `make signoff` in a clean clone of
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
 | `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
-| `make finish` | detailed routing with fill, the final database, netlist, DEF and SPEF, and the GDS |
+| `make finish` | a first detailed routing, the ECO stage (repair on that route's extraction, then every net routed again with fill), the final database, netlist, DEF and SPEF, and the GDS |
 | `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
 | `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
 | `make signoff-cases` | the negative cases of the views and of the correlation and stage checks, which need the routed block |
-| `make eco` | repair on the routed database with its extraction; out of the chain, because its detailed routing does not yet complete |
 | `make picture` | the pictures of the placement and of the finished layout in `runs/` |
 
 `THREADS` (8 by default) sets the thread count of every tool and pins the run to as many cores, because the placer and router give the same result only at the same thread count.
@@ -97,10 +96,8 @@ The RTL is frozen at commit 2b2819b (`rtl/`, `models/` and `itp_pkg`'s six tagge
 
 ## Open work
 
-- Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Skipping writes that change no entry reached 0.998 and broke four tests, because an older write to the same entry can fall between the lookup and the retire. The retire path needs a faster drain, for example per-table write queues.
-- Repair on the extraction: the ECO stage repairs slew, capacitance, setup and hold on the routed block, but its incremental detailed routing stopped with connectivity breaks on untouched nets, so it is out of the chain (runs/flow-release-six.rst).
-- The scan_out ports are driven by the AND gates with scan_en, which global placement adds after the port buffers.
-- One prediction queue leaf has a clock-pin slew of 135 ps at TT.
-- The route setup margin of 10 ps is below the 34 ps that setup fell from global routing to the extraction (doc/flow.rst, section Margins by stage).
+- Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Four changes were tried and not taken (runs/throughput.rst): skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990, 660 um2 of cells over the outline) and no provider write on a settled entry (0.994, the `force` run broken).
+- Sign-off of the ECO flow: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired the first route's extraction to +2.2 ps setup and +10.0 ps hold, and its second route was down to five faults after seven passes, but it did not reach the finish stage and the sign-off in the working session. The scan_out port buffers and the moved trunk registers are therefore not yet judged by the sign-off, and the misses of the release of fef85a3 stand in `signoff/pending`.
+- Run time: the first route (three passes, 6,599 s) serves only the ECO stage's extraction, and the second route spends about six to twelve minutes on each pass once its faults stop falling, up to 16 passes. The whole chain with the sign-off does not fit one working session on eight threads. A shorter first route and a pass limit that follows the fault count are open.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
