@@ -17,10 +17,11 @@ clock tree      952 s        -49.2        +8.0         46,420        2,883 hold 
 shift hold      39 s                      -39.2, +8.0                386 hold buffers in mode shift
 global route    876 s        -32.9        +1.4         47,564        457 hold buffers, no overflow
 detail route    6,599 s                                47,564        3 router passes, 4,627 faults left
-eco             see below    -50.4, +2.2  -6.4, +10.0                on the first route's extraction
+eco             10,802 s     -50.4, +2.2  -6.4, +10.0  48,336        on the first route's extraction
+finish          91 s         -71.3                     48,336        on the second route's extraction
 ==============  ===========  ===========  ===========  ============  ==========================================
 
-The eco row gives the worst slack on the first route's extraction before and after the repair, at SS for setup and FF for hold in mode func. The instance counts include 4,286 taps and end caps and no fill.
+The eco row gives the worst slack on the first route's extraction before and after the repair, at SS for setup and FF for hold in mode func. The finish row is the finish stage's own report at SS on the OpenRCX extraction of the second route (total negative slack -1,599.4 ps). The instance counts include 4,286 taps and end caps and no fill.
 
 ECO stage
 ---------
@@ -52,11 +53,22 @@ Pass   Faults after it    Time
 5      8                  15.5 min
 6      5                  6.7 min
 7      5                  5.7 min
+8      0                  18.8 min
 =====  =================  ==========
 
-The five faults that remain from pass 6 on are on M2 and V3 (three end-of-line keep-outs, one end-of-line spacing and one cut spacing). Each later pass takes about six minutes on one thread, and the stage allows 16, so about an hour of the run goes on faults that no longer fall.
+The five faults of passes 6 and 7 were on M2 and V3 (three end-of-line keep-outs, one end-of-line spacing and one cut spacing). Passes 6 and 7 ran on about one thread. The stubborn-tile pass 8 cleared them, and the router's DRC report of the stage is empty.
+
+Timing after the second route
+-----------------------------
+
+The repair did not survive the second route. The finish stage read -71.3 ps at SS where the ECO stage had left +2.2 ps on the first route's extraction. The worst path at the finish and the worst path on the first route before the repair run through the same buffers::
+
+   first route, before the repair   keys[0].u_key.stack_pointer[3] -> stack_fold[4]    -50.4 ps
+   second route                     keys[0].u_key.stack_pointer[3] -> stack_fold[13]   -71.3 ps
+
+On both, `stack_pointer[3]` drives a chain of one BUFx6f and thirteen BUFx12f (`load_slew14094` to `wire14061`, 331 ps on the first route and 321 ps on the second) that the global-route stage's `repair_design` built in series, followed by an inverter and four BUFx24 in series on the inverted bit's fan-out of about 180 pins (`load_slew13493` to `load_slew13490`, 304 ps and 311 ps). The repair mended the ends of these paths on the first route's wires, but the chain itself stayed, and the second route, from new guides, lengthened the fan-out's wires (`wire13492` 115.5 ps to 129.7 ps) and the launch clock (400.8 ps to 411.3 ps at the leaf). A repair on one route's wires followed by a new global route therefore cannot close setup here. The cause to fix is the serial slew chain on the stack pointer's fan-out, which the plan names as a risk, and the route after the repair should keep the first route's guides.
 
 What was not done
 -----------------
 
-The run was still in the second route's pass 8 when the working session had to close, so the finish stage, the GDS, the sign-off, the project's own checks, the views and the layout picture were not made on this flow. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run. The stages up to global routing are the same at the next start of the same commit, and the stage stamps let `make signoff` resume in a build folder that survives.
+The hold, slew and capacitance figures after the second route are left to the sign-off run, which `make signoff` started on the same cores after the finish stage. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
