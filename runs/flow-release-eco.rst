@@ -66,7 +66,7 @@ The repair did not survive the second route. The finish stage read -71.3 ps at S
    first route, before the repair   keys[0].u_key.stack_pointer[3] -> stack_fold[4]    -50.4 ps
    second route                     keys[0].u_key.stack_pointer[3] -> stack_fold[13]   -71.3 ps
 
-On both, `stack_pointer[3]` drives a chain of one BUFx6f and thirteen BUFx12f (`load_slew14094` to `wire14061`, 331 ps on the first route and 321 ps on the second) that the global-route stage's `repair_design` built in series, followed by an inverter and four BUFx24 in series on the inverted bit's fan-out of about 180 pins (`load_slew13493` to `load_slew13490`, 304 ps and 311 ps). The repair mended the ends of these paths on the first route's wires, but the chain itself stayed, and the second route, from new guides, lengthened the fan-out's wires (`wire13492` 115.5 ps to 129.7 ps) and the launch clock (400.8 ps to 411.3 ps at the leaf). A repair on one route's wires followed by a new global route therefore cannot close setup here. The cause to fix is the serial slew chain on the stack pointer's fan-out, which the plan names as a risk, and the route after the repair should keep the first route's guides.
+On both, `stack_pointer[3]` drives a chain of one BUFx6f and thirteen BUFx12f (`load_slew14094` to `wire14061`, 331 ps on the first route and 321 ps on the second) that the global-route stage's `repair_design` built in series, followed by an inverter and four BUFx24 in series on the inverted bit's fan-out of about 150 pins (`load_slew13493` to `load_slew13490`, 304 ps and 311 ps). The repair mended the ends of these paths on the first route's wires, but the chain itself stayed, and the second route, from new guides, lengthened the fan-out's wires (`wire13492` 115.5 ps to 129.7 ps) and the launch clock (400.8 ps to 411.3 ps at the leaf). A repair on one route's wires followed by a new global route therefore cannot close setup here. The cause to fix is the serial slew chain on the stack pointer's fan-out, which the plan names as a risk, and the route after the repair should keep the first route's guides.
 
 What was not done
 -----------------

@@ -97,7 +97,7 @@ The RTL is frozen at commit 2b2819b (`rtl/`, `models/` and `itp_pkg`'s six tagge
 ## Open work
 
 - Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Four changes were tried and not taken (runs/throughput.rst): skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990, 660 um2 of cells over the outline) and no provider write on a settled entry (0.994, the `force` run broken).
-- Sign-off of the ECO flow: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired the first route's extraction to +2.2 ps setup and +10.0 ps hold, and its second route was down to five faults after seven passes, but it did not reach the finish stage and the sign-off in the working session. The scan_out port buffers and the moved trunk registers are therefore not yet judged by the sign-off, and the misses of the release of fef85a3 stand in `signoff/pending`.
-- Run time: the first route (three passes, 6,599 s) serves only the ECO stage's extraction, and the second route spends about six to twelve minutes on each pass once its faults stop falling, up to 16 passes. The whole chain with the sign-off does not fit one working session on eight threads. A shorter first route and a pass limit that follows the fault count are open.
+- Setup after the ECO: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired the first route's extraction to +2.2 ps setup and +10.0 ps hold, but the finish stage read -71.3 ps at SS on the second route, which starts from new guides. The worst paths of both routes run from `keys[0].u_key.stack_pointer[3]` through a serial chain of fourteen slew buffers (about 320 ps) and four BUFx24 in series on the inverted bit's fan-out. That chain is the cause to fix, and the route after the repair should keep the first route's guides.
+- Run time: the first route (three passes, 6,599 s) serves only the ECO stage's extraction, and the ECO stage took 10,802 s, most of it in the second route's nine passes. The whole chain with the sign-off does not fit one working session on eight threads.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
