@@ -68,7 +68,37 @@ The repair did not survive the second route. The finish stage read -71.3 ps at S
 
 On both, `stack_pointer[3]` drives a chain of one BUFx6f and thirteen BUFx12f (`load_slew14094` to `wire14061`, 331 ps on the first route and 321 ps on the second) that the global-route stage's `repair_design` built in series, followed by an inverter and four BUFx24 in series on the inverted bit's fan-out of about 150 pins (`load_slew13493` to `load_slew13490`, 304 ps and 311 ps). The repair mended the ends of these paths on the first route's wires, but the chain itself stayed, and the second route, from new guides, lengthened the fan-out's wires (`wire13492` 115.5 ps to 129.7 ps) and the launch clock (400.8 ps to 411.3 ps at the leaf). A repair on one route's wires followed by a new global route therefore cannot close setup here. The cause to fix is the serial slew chain on the stack pointer's fan-out, which the plan names as a risk, and the route after the repair should keep the first route's guides.
 
+Sign-off
+--------
+
+`make signoff` then ran the sign-off on the finished block with the clone's pending list of commit 1c2af35. The checks that had ended when the working session closed:
+
+============  ==========================================================================================
+Check         Result
+============  ==========================================================================================
+placement     passed
+size          passed
+structure     passed
+design        passed
+parasitics    passed
+corners       passed
+grid          passed
+lvs           passed
+crossings     passed
+equiv         passed (scan_en = 0)
+constrained   passed
+exceptions    passed
+sdc           passed
+clocks        13 of 14 items passed; the clock-pin slew that the pending row holds now passes
+electrical    1 of 14 items passed; 226 pins over the slew limit at SS (worst 951 ps at `_40202_/B`),
+              157 at TT, 222 at FF, 8 over the capacitance limit; the `scan_out` port buffers now pass
+slack         35 of 39 items passed; setup -71.3 ps at SS (148 endpoints), output setup -34.6 ps at
+              `pred_target[15]`, hold -6.4 ps at FF in func and in shift (1 endpoint each)
+============  ==========================================================================================
+
+Two pending rows no longer had anything under them (the clock-pin slew and the `scan_out` port buffers), which the sign-off counts as a failure, and the output path of `pred_target[15]` had no row, so the verdict cannot be better than SIGNOFF FAIL. The pending list on main was brought to this run's figures afterwards (commit d5e9c73). The trunk registers that the clock tree stage moves cleared the 135.3 ps clock-pin slew of the prediction queue's leaf, and the port buffers of placement cleared the `scan_out` ports. The slew and capacitance misses follow the setup miss: the ECO stage repaired them on the first route, and the second route brought others.
+
 What was not done
 -----------------
 
-The hold, slew and capacitance figures after the second route are left to the sign-off run, which `make signoff` started on the same cores after the finish stage. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
+The sign-off's remaining checks (bench, gatesim, coverage, mutants, routing, drc, power, ir, goals and the record) and the project's own checks had not ended when the working session closed, so this run has no verdict line here and `runs/signoff.csv` keeps the figures of fef85a3. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
