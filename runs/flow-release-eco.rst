@@ -71,7 +71,11 @@ On both, `stack_pointer[3]` drives a chain of one BUFx6f and thirteen BUFx12f (`
 Sign-off
 --------
 
-`make signoff` then ran the sign-off on the finished block with the clone's pending list of commit 1c2af35. The checks that had ended when the working session closed:
+`make signoff` then ran the sign-off on the finished block with the clone's pending list of commit 1c2af35 (4,318 s at `-j 8`)::
+
+   SIGNOFF FAIL itp (not signed off): 17 passed; failed: slack, clocks, electrical; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing (no fault), DRC, LVS, equivalence, rtl and macros passed with the checks below. The open checks are those of the server-mix throughput, as at fef85a3.
 
 ============  ==========================================================================================
 Check         Result
@@ -101,4 +105,4 @@ Two pending rows no longer had anything under them (the clock-pin slew and the `
 What was not done
 -----------------
 
-The sign-off's remaining checks (bench, gatesim, coverage, mutants, routing, drc, power, ir, goals and the record) and the project's own checks had not ended when the working session closed, so this run has no verdict line here and `runs/signoff.csv` keeps the figures of fef85a3. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
+The run wrote its figures to `runs/signoff.csv` (`--record`; setup -0.071 ns, hold -0.006 ns). The project's own checks that `scripts/signoff.sh` runs after it had not ended when the working session closed. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.

@@ -1,13 +1,13 @@
 name,figure,value
-itp,cell_area_um2,6819.69
+itp,cell_area_um2,6883.61
 itp,core_area_um2,27835
 itp,die_area_um2,29326.1
 itp,excepted_endpoints,515
 itp,exceptions,15
-itp,hold_slack_ns,-0.009326
+itp,hold_slack_ns,-0.006382
 itp,max_delays_ns,1.25
 itp,period_ns,1.25
-itp,setup_slack_ns,-0.053791
+itp,setup_slack_ns,-0.071317
 itp,synth_cells,39611
 itp,timed_endpoints,33767
-itp,wire_length_um,552114
+itp,wire_length_um,553223
