@@ -71,7 +71,7 @@ The project's own checks ran after it in `scripts/signoff.sh`. Scan shift (8 of 
 
    SIGNOFF OPEN itp (not signed off): 17 passed; open: bench, coverage, mutants, gatesim, power, ir, slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The second run took 3,427 s, and its figures are in runs/signoff.csv.
+The second run took 3,427 s. Its figures were in runs/signoff.csv until the release run of 1c2af35 (runs/flow-release-eco.rst) wrote its own.
 
 What was not done
 -----------------
