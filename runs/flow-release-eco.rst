@@ -105,4 +105,4 @@ Two pending rows no longer had anything under them (the clock-pin slew and the `
 What was not done
 -----------------
 
-The run wrote its figures to `runs/signoff.csv` (`--record`; setup -0.071 ns, hold -0.006 ns). The project's own checks that `scripts/signoff.sh` runs after it had not ended when the working session closed. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
+The run wrote its figures to `runs/signoff.csv` (`--record`; setup -0.071 ns, hold -0.006 ns). Of the project's own checks that `scripts/signoff.sh` runs after it, scan shift (8 of 8 chains of the routed netlist), four-state, floorplan (55.43%, 16 macros, 12 stacked pairs at the gap) and SLVT (10.9%) passed, and correlation_rc failed as its pending row says (M2 R +46.47%, M3 R +14.05%). The correlation_paths and the two stage checks had not ended when the working session closed. The views, the negative cases of `make signoff-cases` and a new layout picture were not made. The figures of the README's targets table stay those of the release of fef85a3 except where a row names this run.
