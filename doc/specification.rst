@@ -208,6 +208,8 @@ Module               Function
 `itp_reset_sync`     reset synchroniser, one for the core and one for the ready gates
 ===================  ==========================================================================
 
+Each thread's stack pointer is held in five registers that load the same value in every cycle: one for the checkpoint write and the stack writes, and four copies that each select the stack reads of one slice of the address bits (bits 0 to 11, 12 to 23, 24 to 35 and 36 to 45). With one register, the select bits of all 46 read multiplexers came from a single flop through a serial chain of buffers, which was the worst setup path of the release run of commit 1c2af35 (about 630 ps of buffers at SS). Synthesis keeps the copies, which it would otherwise merge as equal registers.
+
 Clocking and resets
 -------------------
 

@@ -55,15 +55,40 @@ module itp_key
   assign restore_here = restore_valid && restore_thread == 1'(THREAD);
 
   // stack pointer
-  always_ff @(posedge clk) begin
+  logic [STACK_POINTER_WIDTH-1:0] next_stack_pointer;
+
+  always_comb begin
     if (reset)
-      stack_pointer <= '0;
+      next_stack_pointer = '0;
     else if (restore_here)
-      stack_pointer <= restore_stack_pointer;
+      next_stack_pointer = restore_stack_pointer;
     else if (push)
-      stack_pointer <= stack_pointer + ONE;
+      next_stack_pointer = stack_pointer + ONE;
     else if (pop)
-      stack_pointer <= stack_pointer - ONE;
+      next_stack_pointer = stack_pointer - ONE;
+    else
+      next_stack_pointer = stack_pointer;
+  end
+
+  // kept, as are its copies below, since synthesis otherwise merges equal registers
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stack_pointer <= next_stack_pointer;
+  end
+
+  // copies of the stack pointer for the stack reads, one for each slice of the address bits; one register
+  // drove the read multiplexers of all 46 bits through fourteen buffers in series and four more on its
+  // inverted fan-out, about 630 ps at SS on the worst setup path of the release run of commit 1c2af35
+  localparam int READ_COPIES = 4;
+  localparam int SLICE_WIDTH = (ADDRESS_WIDTH + READ_COPIES - 1) / READ_COPIES;
+
+  logic [READ_COPIES-1:0][STACK_POINTER_WIDTH-1:0] read_pointer;
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_pointer[c] <= next_stack_pointer;
+    end
   end
 
   // stack entries
@@ -141,22 +166,33 @@ module itp_key
   localparam int GROUP_WIDTH = $clog2(GROUPS);
 
   logic [GROUPS-1:0][3:0][ADDRESS_WIDTH-1:0] stack_groups;
-  logic [STACK_POINTER_WIDTH-1:0] window_base;
-  logic [GROUP_WIDTH-1:0] low_group;
-  logic [GROUP_WIDTH-1:0] high_group;
-  logic [7:0][ADDRESS_WIDTH-1:0] group_pair;
   logic [3:0][ADDRESS_WIDTH-1:0] window;
   logic [3*STACK_FOLD_WIDTH-1:0] fold_input;
   logic [STACK_FOLD_WIDTH-1:0] fold_value;
 
   assign stack_groups = stack;
-  assign window_base = stack_pointer - TWO;
-  assign low_group = window_base[STACK_POINTER_WIDTH-1:2];
-  assign high_group = low_group + GROUP_WIDTH'(1);
-  assign group_pair = {stack_groups[high_group], stack_groups[low_group]};
 
-  for (genvar w = 0; w < 4; w++) begin : window_lane
-    assign window[w] = group_pair[{1'b0, window_base[1:0]} + 3'(w)];
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_slice
+    localparam int LOW = c * SLICE_WIDTH;
+    localparam int WIDTH = ADDRESS_WIDTH - LOW < SLICE_WIDTH ? ADDRESS_WIDTH - LOW : SLICE_WIDTH;
+
+    logic [STACK_POINTER_WIDTH-1:0] window_base;
+    logic [GROUP_WIDTH-1:0] low_group;
+    logic [GROUP_WIDTH-1:0] high_group;
+    logic [7:0][WIDTH-1:0] group_pair;
+
+    assign window_base = read_pointer[c] - TWO;
+    assign low_group = window_base[STACK_POINTER_WIDTH-1:2];
+    assign high_group = low_group + GROUP_WIDTH'(1);
+
+    for (genvar e = 0; e < 4; e++) begin : pair_entry
+      assign group_pair[e] = stack_groups[low_group][e][LOW +: WIDTH];
+      assign group_pair[e + 4] = stack_groups[high_group][e][LOW +: WIDTH];
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : window_lane
+      assign window[w][LOW +: WIDTH] = group_pair[{1'b0, window_base[1:0]} + 3'(w)];
+    end
   end
 
   assign fold_input = {2'b00, window[2]} ^ {1'b0, window[1], 1'b0} ^ {window[0], 2'b00};
