@@ -78,7 +78,7 @@ detail_route: global_route
 	  $(BUILD_DIR)/global_route.odb -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
-# the last misses, repaired on the extraction of the first route, then every net routed again
+# the last misses, repaired on the extraction of the route; the nets that the repair leaves alone keep their wires
 eco: detail_route
 	@$(STAGE) eco $(BUILD_DIR)/eco.odb "" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
 	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb -- \

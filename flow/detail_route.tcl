@@ -11,8 +11,8 @@ check_placement -verbose
 
 lassign $::tech(signal_layers) bottom top
 set_routing_layers -signal $bottom-$top
-# a route for the extraction that the ECO stage repairs on, which then routes every net again:
-# two passes took 39 minutes of the release run's 93 and left 5,381 faults, mostly local shorts
-detailed_route -output_drc $::build/reports/route_drc.rpt -verbose 1 -droute_end_iter 2
+# the whole route, whose extraction the ECO stage repairs on and whose wires it keeps on every net that
+# the repair leaves alone; the second route of the release run of 1c2af35 ended without faults in nine passes
+detailed_route -output_drc $::build/reports/route_drc.rpt -verbose 1 -droute_end_iter 16
 
 write_db $::build/routed.odb

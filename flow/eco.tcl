@@ -1,6 +1,42 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
+# the sorted instance pins of every signal and clock net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# nets whose pins differ from before_pins or that reach a cell whose master or place differs from before
+proc changed_nets {before_pins before} {
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
 load_checkpoint routed $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -11,13 +47,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# repair on the extraction; the fillers go after it, since removing cells from the annotated
-# design stops the repair (EST-0104)
+# the pins of every net and the master and place of every cell before the repair
 set block [ord::get_db_block]
+set before_pins [net_pins]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# repair on the extraction; the fillers go after it, since removing cells from the annotated
+# design stops the repair (EST-0104)
 lassign $::tech(signal_layers) bottom top
 lassign $::tech(clock_layers) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
@@ -34,7 +73,7 @@ remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -47,13 +86,19 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# every net is routed again from new guides: the incremental router kept the detailed router's
-# altered guides on untouched nets, and 3,920 of them broke (checkConnectivity)
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+# the wires of every net whose pins changed, or that reaches a new, resized or moved cell, go; every
+# other net keeps the first route's wires, so that the repair holds on them
+set changed [changed_nets $before_pins $before]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco nets [llength $changed]"
+
+# new guides for every net, since the incremental mode of the global router stopped the repair on a
+# routed database (GRT-0703); the detailed router routes the nets without wires and mends the rest
 set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
 global_route -resistance_aware -congestion_report_file $::build/reports/eco_congestion.rpt -verbose
 
