@@ -1,0 +1,80 @@
+Release run with the stack pointer copies and the kept-wire ECO
+===============================================================
+
+The release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired setup on the extraction of a short first route, and lost the repair when its second route started from new guides (-71.3 ps at SS). Its worst paths on both routes ran from `keys[0].u_key.stack_pointer[3]` through about 630 ps of buffers in series. This run takes two changes:
+
+=========  ==================================================================================================
+Commit     Change
+=========  ==================================================================================================
+03563b0    The key unit holds four kept copies of the stack pointer, and each selects the stack reads of one
+           slice of the address bits (specification, section Units). Synthesis: 39,536 cells, 7,799 flops
+           (40 more), 15,654.7 um2 with the macros.
+328aff7    Detailed routing runs to the end. The ECO stage repairs on the extraction of that route, removes the
+           wires of the nets that the repair changed (new, resized or moved cells, or changed pins), gives every
+           net new guides, and routes again; every other net keeps its wires.
+=========  ==================================================================================================
+
+Trial on the finished block of 1c2af35
+--------------------------------------
+
+Before the change to the ECO stage, its steps ran on the finished database of the release run of 1c2af35 (`final.odb`, second route without faults) with that run's finish-stage SPEF, at four threads on cores 11 to 14. A first attempt started the global router's incremental mode before the repair, after a full global route, and stopped in `repair_timing` with GRT-0703 ("No segment was found in the routing that connects to the pin position"). The second attempt left the global router idle during the repair:
+
+=======================================  ==================================================================
+Step                                     Result
+=======================================  ==================================================================
+slack before the repair                  -71.32 ps setup at SS, -6.38 ps hold at FF
+`repair_design`                          158 slew and 5 capacitance violations: 27 buffers, 19 cells resized
+`repair_timing -setup`                   278 endpoints: 11 buffers removed, 16 inserted, 129 cells resized,
+                                         43 pin swaps, 5 clones
+`repair_timing -hold`                    105 endpoints: 111 hold buffers
+slack after the repair                   +10.06 ps setup, +10.03 ps hold
+legalisation                             287 cells moved, every unchanged cell locked
+nets changed                             704, of which 544 had wires that were removed
+detailed route, pass 0                   5,388 faults in 43.8 minutes
+detailed route, pass 1                   3,087 faults at 70% after 35 minutes, then stopped
+=======================================  ==================================================================
+
+The trial was stopped in its second pass because its route and the release run's first route each held about 23 GB of the machine's 47 GB. It shows that the repair closes setup and hold on a converged route's extraction, and that the route after it falls from 5,388 faults without starting over, but not how the slack reads after that route.
+
+Release run
+-----------
+
+`make global_route THREADS=8 CPUS=0-7` ran in a clean clone of commit 03563b0 on cores 0 to 7. The clone was then brought to commit 328aff7, which changes only the detailed-route and ECO scripts and a Makefile comment, and `make signoff THREADS=8 CPUS=0-7` went on from there: the stage script compares the content of each stage's inputs, and it found every stage up to global routing up to date.
+
+==============  ===========  ===========  ===========  ============  ==========================================
+Stage           Time         Setup (ps)   Hold (ps)    Instances     Notes
+==============  ===========  ===========  ===========  ============  ==========================================
+synthesis       62 s                                   39,536 cells  15,654.7 um2 with the macros
+floorplan       15 s                                                 core 135.648 x 205.2 um, 55.5%
+global place    103 s
+placement       131 s        +31.9        not timed    41,927
+clock tree      797 s        -12.3        +8.0         45,589        2,424 hold buffers, 15 registers moved
+shift hold      47 s                      -42.4, +8.0                362 hold buffers in mode shift
+global route    664 s        -53.5        +2.9         46,860        466 hold buffers, no overflow
+==============  ===========  ===========  ===========  ============  ==========================================
+
+Stage times come from the stamps and logs of the build folder. The clock tree put the registers' mean clock arrival at SS at 352.4 ps, with 5% to 95% of them between 340.8 and 376.4 ps, and `hclk` at 346.8 ps.
+
+The copies removed the stack pointer's paths from the top of the list. At the clock tree the key units' own paths read +26.4 ps (`keys[0]`) and +20.3 ps (`keys[1]`), against -49.2 ps at the tree of 1c2af35, and at global routing +13.0 ps and -34.8 ps. The worst paths now start elsewhere:
+
+====================  ==============  ==============  =============================================================
+Start -> end          Clock tree      Global route    Path at global routing
+====================  ==============  ==============  =============================================================
+itp -> itp            +24.2 ps        -53.5 ps        `checkpoint_thread` to `pred_meta[147]`: eight slew buffers
+                                                      in series (`load_slew10414` to `load_slew10403`, 295 ps)
+itp -> keys[0]        +28.0 ps        -42.9 ps
+u_retire -> tables[0] -12.3 ps        -36.5 ps        `u_retire.head[1]` into the SRAM address, clocked about
+                                                      100 ps before the launching register
+====================  ==============  ==============  =============================================================
+
+Global routing read -53.5 ps where its own repair had ended at +10.2 ps. The stage repairs on the annotated parasitics of its first global route, legalises, and then routes every net again, and that route reads 63.7 ps worse. A trial on this run's `shift_hold.odb` (cores 11 to 14, four threads) repeated the stage and gave the same figures (-53.45 ps, TNS -1,113.67 ps), then repeated repair, legalisation and the new global route twice more:
+
+======  ===========  ============  ===========
+Round   Setup (ps)   TNS (ps)      Hold (ps)
+======  ===========  ============  ===========
+1       -53.45       -1,113.67     +2.90
+2       -9.95        -64.01        +6.44
+3       -59.70       -2,916.85     +4.10
+======  ===========  ============  ===========
+
+The rounds do not converge: each new route from scratch moves the worst slack by about 50 ps either way. The worst path of round 3 ends in an `AO21x1` driving 30.3 fF with a slew of 339 ps, a net that the repair before it had not seen at that length. The estimate at global routing is therefore a poor judge at this block's size, and the repair that counts is the ECO stage's on the extraction of the detailed route. Detailed routing was started at -53.5 ps for that reason.
