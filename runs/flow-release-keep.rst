@@ -78,3 +78,41 @@ Round   Setup (ps)   TNS (ps)      Hold (ps)
 ======  ===========  ============  ===========
 
 The rounds do not converge: each new route from scratch moves the worst slack by about 50 ps either way. The worst path of round 3 ends in an `AO21x1` driving 30.3 fF with a slew of 339 ps, a net that the repair before it had not seen at that length. The estimate at global routing is therefore a poor judge at this block's size, and the repair that counts is the ECO stage's on the extraction of the detailed route. Detailed routing was started at -53.5 ps for that reason.
+
+A second trial on the same run asked the placement stage's `repair_design` for fan-out trees (`set_max_fanout 24` ahead of it) from the run's `global_place.odb`, and went on through the clock tree and global routing at four threads on cores 11 to 14. It left 167 fewer instances and 232 um2 less cell area at placement (+25.5 ps), and +14.4 ps with 324 fewer instances at the clock tree, against -12.3 ps in the run. At global routing it read -55.0 ps (total -6,565.1 ps), within the spread of the rounds above. It is not in the flow: a gain-based tree (`repair_design -buffer_gain 4.0` before the timing-driven placement) was tried first and buffered 13,100 nets with 10,050 buffers, which the planned size of 48,000 instances cannot take, and the fan-out limit has not been judged after detailed routing.
+
+Detailed routing
+----------------
+
+The route ran to the end in ten passes and 9,611 s, with no fault left:
+
+=====  =================  ==========
+Pass   Faults after it    Time
+=====  =================  ==========
+0      23,373             20.8 min
+1      4,466              32.2 min
+2      3,857              27.4 min
+3      174                17.7 min
+4      45                 12.9 min
+5      21                 14.2 min
+6      15                 7.4 min
+7      4                  5.5 min
+8      4                  5.3 min
+9      0                  12.8 min
+=====  =================  ==========
+
+Passes 0 to 2 shared the machine's memory with the ECO trial above until it was stopped in pass 1.
+
+ECO stage
+---------
+
+The ECO stage read the route's OpenRCX extraction and repaired it::
+
+   before the eco
+   worst slack max -57.71
+   worst slack min -7.45
+   after the repair
+   worst slack max -3.28
+   worst slack min 10.01
+
+`repair_design` mended 155 slew and 8 capacitance violations (62 buffers, 30 cells resized), `repair_timing -setup` worked on 103 endpoints (19 buffers inserted and 1 removed, 78 cells resized, 14 pin swaps, 3 clones) and ended with RSZ-0062 at -3.28 ps, and `repair_timing -hold` put 287 hold buffers on 305 endpoints. The wires of 974 nets were removed for the route that follows.
