@@ -25,7 +25,7 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route eco finish signoff signoff-cases ci-flow clean-itp picture
+.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route extract eco finish signoff signoff-cases ci-flow clean-itp picture
 all: finish
 
 tech:
@@ -78,10 +78,14 @@ detail_route: global_route
 	  $(BUILD_DIR)/global_route.odb -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
+extract: detail_route
+	@$(STAGE) extract $(BUILD_DIR)/routed.spef "" flow/extract.tcl $(COMMON) $(BUILD_DIR)/routed.odb -- \
+	  $(OPENROAD) flow/extract.tcl
+
 # the last misses, repaired on the extraction of the route; the nets that the repair leaves alone keep their wires
-eco: detail_route
+eco: extract
 	@$(STAGE) eco $(BUILD_DIR)/eco.odb "" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
-	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb -- \
+	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef -- \
 	  $(OPENROAD) flow/eco.tcl
 
 finish: eco

@@ -41,7 +41,12 @@ load_checkpoint routed $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
-read_extracted_parasitics $::build/routed.spef
+# the extraction stage's parasitics; an extraction in this session would drop the router's patches, and
+# the route that follows then read 929,463 faults on the untouched wires
+estimate_parasitics -placement
+foreach corner $::tech(corners) {
+  read_spef -corner $corner $::build/routed.spef
+}
 puts "before the eco"
 report_worst_slack -max
 report_worst_slack -min
