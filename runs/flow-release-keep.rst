@@ -116,3 +116,5 @@ The ECO stage read the route's OpenRCX extraction and repaired it::
    worst slack min 10.01
 
 `repair_design` mended 155 slew and 8 capacitance violations (62 buffers, 30 cells resized), `repair_timing -setup` worked on 103 endpoints (19 buffers inserted and 1 removed, 78 cells resized, 14 pin swaps, 3 clones) and ended with RSZ-0062 at -3.28 ps, and `repair_timing -hold` put 287 hold buffers on 305 endpoints. The wires of 974 nets were removed for the route that follows.
+
+The route after that repair read 929,463 faults from 30% of its first pass on, on short pieces of M2 and M3 of nets that the repair had not touched, and it was stopped after 24 minutes. The ECO stage had extracted the route in its own session, and OpenRCX drops the detailed router's patches from the database in memory, which the finish stage already avoids by writing its database before the extraction. The trial above had read a SPEF and had not extracted. Commit c67b77d moves the extraction into a stage of its own that writes only the SPEF, and the ECO stage reads that SPEF for each corner. `make signoff` went on at that commit in the same clone, with every stage up to detailed routing up to date, and repeated the ECO stage from its start.
