@@ -112,7 +112,38 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# the router can stop on a pin of an untouched net that has lost its access point (DRT-1231); the wires of
+# that pin's net go as well, and the route starts again, at most three times; the pins named in the stage's
+# earlier runs lose their nets' wires before the first attempt (release run of 03563b0: a scan enable pin
+# in pass 2, after 45 minutes)
+proc remove_pin_wires {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wires of [$net getName] removed for the pin $name"
+}
+set lost_access {{u_pred_queue.entry\[0\].meta\[149\]$_DFF_P_/SE}}
+foreach name $lost_access {
+  remove_pin_wires $name
+}
+
 set_routing_layers -signal $bottom-$top
-detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
+set attempt 1
+while {[catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
+  flush stdout
+  set source [open $::build/logs/eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
+  close $source
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed routing stopped on attempt $attempt: $message"
+  }
+  foreach {line name} $pins {
+    remove_pin_wires $name
+  }
+  incr attempt
+}
 
 write_db $::build/eco.odb
