@@ -118,3 +118,9 @@ The ECO stage read the route's OpenRCX extraction and repaired it::
 `repair_design` mended 155 slew and 8 capacitance violations (62 buffers, 30 cells resized), `repair_timing -setup` worked on 103 endpoints (19 buffers inserted and 1 removed, 78 cells resized, 14 pin swaps, 3 clones) and ended with RSZ-0062 at -3.28 ps, and `repair_timing -hold` put 287 hold buffers on 305 endpoints. The wires of 974 nets were removed for the route that follows.
 
 The route after that repair read 929,463 faults from 30% of its first pass on, on short pieces of M2 and M3 of nets that the repair had not touched, and it was stopped after 24 minutes. The ECO stage had extracted the route in its own session, and OpenRCX drops the detailed router's patches from the database in memory, which the finish stage already avoids by writing its database before the extraction. The trial above had read a SPEF and had not extracted. Commit c67b77d moves the extraction into a stage of its own that writes only the SPEF, and the ECO stage reads that SPEF for each corner. `make signoff` went on at that commit in the same clone, with every stage up to detailed routing up to date, and repeated the ECO stage from its start.
+
+At commit c67b77d the extraction took 70 s in its own stage, and the ECO stage repeated the same repair with the same figures. Its route then fell from 4,784 faults after pass 0 (17.1 minutes) to 780 after pass 1, and stopped in pass 2 after 2,753 s of the stage::
+
+   [ERROR DRT-1231] Pin u_pred_queue.entry\[0\].meta\[149\]$_DFF_P_/SE does not have access point
+
+The pin is the scan enable of a flop that the repair had not touched, on a net of 68 pins (`net13320`). This is a known trap of detailed routing on a routed block, whose remedy is to remove the wires of the named nets as well and route again. Commit 926d458 does that in the ECO stage for up to three attempts, reading the pins from the stage's log, and removes the wires of this pin's net before the first attempt, since the repair before it is the same in every run. `make signoff` went on at that commit in the same clone.

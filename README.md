@@ -48,7 +48,7 @@ Each figure names its run. The release run is `make signoff` in a clean clone of
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
 | `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
-| `make finish` | a first detailed routing, the ECO stage (repair on that route's extraction, then every net routed again with fill), the final database, netlist, DEF and SPEF, and the GDS |
+| `make finish` | detailed routing to the end, its OpenRCX extraction, the ECO stage (repair on that extraction, then a route of the nets that the repair changed, every other net keeping its wires), the final database, netlist, DEF and SPEF, and the GDS |
 | `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
 | `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
 | `make signoff-cases` | the negative cases of the views and of the correlation and stage checks, which need the routed block |
@@ -77,7 +77,7 @@ The floorplan, scan, four-state and SLVT checks have negative cases that CI runs
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b2819b (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. It changed after the seven-table freeze at commit fdd6640 for two reports: the release run of bd28596 routed 49,668 instances, 3.5% over the planned 48,000 (runs/sizing.rst), and its clock tree report showed `retire_ready` leaving through the core reset's buffer tree 52.6 ps late. At the freeze the floorplan takes 4,877.5 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros, so at 56% the core is 135.648 um by 205.2 um and the die 139.968 um by 209.52 um (29,326 um2).
+The RTL is frozen at commit 03563b0 (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. That commit gave the key unit four kept copies of the stack pointer for the stack reads, because the worst setup path of the release run of 1c2af35 ran from the single stack pointer register through about 630 ps of serial buffers (runs/flow-release-eco.rst); the bench gives the same figures before and after it (CI on a clean clone of 03563b0: 14 of 15 bench items passed, the server-mix window failing at 0.975 as before). Before that, the RTL changed after the seven-table freeze at commit fdd6640 for two reports: the release run of bd28596 routed 49,668 instances, 3.5% over the planned 48,000 (runs/sizing.rst), and its clock tree report showed `retire_ready` leaving through the core reset's buffer tree 52.6 ps late. At the freeze the floorplan takes 4,891.0 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros, so at 56% the core is 135.648 um by 205.2 um and the die 139.968 um by 209.52 um (29,326 um2), as before the copies.
 
 ## Contents
 
