@@ -4,7 +4,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction, but the second route read -71.3 ps at SS. Its sign-off ended in SIGNOFF FAIL with 17 checks passed: the clock-pin slew and the `scan_out` port buffers are fixed, so their pending rows had nothing under them, and a port path (`pred_target[15]`, -34.6 ps) had no row. `signoff/pending` now carries that run's figures (section Open work). The project's own correlation and stage checks miss their targets (section Sign-off).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction, but the second route read -71.3 ps at SS. Its sign-off ended in SIGNOFF FAIL with 17 checks passed: the clock-pin slew and the `scan_out` port buffers are fixed, so their pending rows had nothing under them, and a port path (`pred_target[15]`, -34.6 ps) had no row. `signoff/pending` carries that run's figures (section Open work). The next release run, of the RTL with four copies of the stack pointer (commit 03563b0) and an ECO stage that keeps the wires of every net its repair leaves alone, routed to the end without a fault and repaired the extraction from -57.7 ps to -3.3 ps of setup and from -7.5 ps to +10.0 ps of hold (runs/flow-release-keep.rst); its ECO route was still running when this paragraph was written. The project's own correlation and stage checks miss their targets (section Sign-off).
 
 ## Targets and results
 
@@ -97,7 +97,8 @@ The RTL is frozen at commit 03563b0 (`rtl/`, `models/` and `itp_pkg`'s six tagge
 ## Open work
 
 - Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Four changes were tried and not taken (runs/throughput.rst): skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990, 660 um2 of cells over the outline) and no provider write on a settled entry (0.994, the `force` run broken).
-- Setup after the ECO: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired the first route's extraction to +2.2 ps setup and +10.0 ps hold, but the finish stage read -71.3 ps at SS on the second route, which starts from new guides. The worst paths of both routes run from `keys[0].u_key.stack_pointer[3]` through a serial chain of fourteen slew buffers (about 320 ps) and four BUFx24 in series on the inverted bit's fan-out. That chain is the cause to fix, and the route after the repair should keep the first route's guides.
-- Run time: the first route (three passes, 6,599 s) serves only the ECO stage's extraction, and the ECO stage took 10,802 s, most of it in the second route's nine passes. The whole chain with the sign-off does not fit one working session on eight threads.
+- Setup after the ECO: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired a short first route's extraction to +2.2 ps, and its second route, from new guides, read -71.3 ps at SS through the stack pointer's serial buffer chain. Commit 03563b0 gives the key unit four copies of the stack pointer (the key units then read +26.4 ps and +20.3 ps at the clock tree), and the ECO stage now repairs on the extraction of the whole route and keeps every wire that the repair does not need to change (runs/flow-release-keep.rst).
+- Global-route estimate: the global-route stage's repair ended at +10.2 ps and its last global route read -53.5 ps; repeated rounds of repair and global routing moved by about 50 ps either way without converging (-53.5, -10.0, -59.7 ps). Serial slew-buffer chains on high-fan-out nets remain on the worst paths; a fan-out limit in placement gave +14.4 ps at the clock tree in a trial and has not been judged after routing.
+- Run time: detailed routing takes about 2 h 40 min on eight threads and the ECO stage's route about an hour; with the sign-off the chain takes most of a working session, so `make signoff` has to start early.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
