@@ -151,23 +151,25 @@ Margins by stage
 
 The margins are added to the SDC's own uncertainty, which is 40 ps of setup and 10 ps of hold on `clk` and 75 ps and 10 ps on `hclk`. They were set before the first routed run and are measured against this block's runs below.
 
-=====================================================  ===================  ===================  ===================
-Worst slack (setup at SS, hold at FF, mode func)       Seven tables,        Six tables,          Six tables,
-                                                       commit bd28596       commit fef85a3       commit 1c2af35
-=====================================================  ===================  ===================  ===================
-setup after placement                                  +17.6 ps             +24.1 ps             +24.1 ps
-setup after the clock tree                             -52.6 ps             -34.2 ps             -49.2 ps
-setup at global routing, on the estimate               -12.5 ps             -20.0 ps             -32.9 ps
-setup after detailed routing, on the extraction        -71.4 ps             -53.8 ps             -50.4 ps
-setup after the ECO repair, on the same extraction     not run              not run              +2.2 ps
-hold at global routing, on the estimate                -4.1 ps              +2.2 ps              +1.4 ps
-hold after detailed routing, on the extraction         -7.4 ps              -6.0 ps              -6.4 ps
-hold after the ECO repair, on the same extraction      not run              not run              +10.0 ps
-=====================================================  ===================  ===================  ===================
+=====================================================  ===================  ===================  ===================  ===================
+Worst slack (setup at SS, hold at FF, mode func)       Seven tables,        Six tables,          Six tables,          Six tables,
+                                                       commit bd28596       commit fef85a3       commit 1c2af35       commit 03563b0
+=====================================================  ===================  ===================  ===================  ===================
+setup after placement                                  +17.6 ps             +24.1 ps             +24.1 ps             +31.9 ps
+setup after the clock tree                             -52.6 ps             -34.2 ps             -49.2 ps             -12.3 ps
+setup at global routing, on the estimate               -12.5 ps             -20.0 ps             -32.9 ps             -53.5 ps
+setup after detailed routing, on the extraction        -71.4 ps             -53.8 ps             -50.4 ps             -57.7 ps
+setup after the ECO repair, on the same extraction     not run              not run              +2.2 ps              -3.3 ps
+setup after the ECO's route, on its extraction         not run              not run              -71.3 ps             -45.9 ps
+hold at global routing, on the estimate                -4.1 ps              +2.2 ps              +1.4 ps              +2.9 ps
+hold after detailed routing, on the extraction         -7.4 ps              -6.0 ps              -6.4 ps              -7.5 ps
+hold after the ECO repair, on the same extraction      not run              not run              +10.0 ps             +10.0 ps
+hold after the ECO's route, on its extraction          not run              not run              -6.4 ps              +9.1 ps
+=====================================================  ===================  ===================  ===================  ===================
 
-The third column is the release run with the ECO stage (runs/flow-release-eco.rst). Its first route stops after three passes, and the ECO stage reads it with OpenRCX. Its slack after the second route was not measured in this run.
+The third column is the release run with the ECO stage of that time (runs/flow-release-eco.rst): its first route stops after three passes, and the route after the repair starts every net from new guides. The fourth is the release run of the stack pointer copies (runs/flow-release-keep.rst), whose detailed route runs to the end and whose ECO stage keeps the wires of every net that its repair leaves alone.
 
-From global routing to the extraction the worst setup slack fell by 58.9 ps before the per-layer capacitance factors and by 33.8 ps and 17.5 ps after them, and the worst hold slack by 3.3 ps, 8.2 ps and 7.8 ps. The route margins of 10 ps therefore cover hold but not setup. The ECO stage closes the rest on the extraction of a first route, and then routes every net again, so the route margin no longer has to cover the extraction. Between the clock tree and sign-off the 200 worst setup endpoints lost 44.5 ps on average and the 200 worst hold endpoints gained 33.6 ps (seven tables, correlation record, section "Endpoint slack after the clock tree"), but the global-route repair acts in between, so that change does not size the clock tree margin by itself. The placement margin of 30 ps left +17.6 ps and +24.1 ps at placement, and the two runs then lost 70 ps and 58 ps at the clock tree on single paths (the `retire_ready` port path through the reset's buffer tree at seven tables, since given a reset of its own, and one path from the key unit into the prediction queue at six), which are causes to fix rather than margin.
+From global routing to the extraction the worst setup slack fell by 58.9 ps before the per-layer capacitance factors and by 33.8 ps and 17.5 ps after them, and the worst hold slack by 3.3 ps, 8.2 ps and 7.8 ps. The route margins of 10 ps therefore cover hold but not setup. The ECO stage closes the rest on the extraction of the detailed route and then routes only the nets that its repair changed, so the route margin no longer has to cover the extraction. Until commit 328aff7 the stage repaired a first route of three passes and then routed every net again from new guides, which lost the repair (-71.3 ps at commit 1c2af35). Between the clock tree and sign-off the 200 worst setup endpoints lost 44.5 ps on average and the 200 worst hold endpoints gained 33.6 ps (seven tables, correlation record, section "Endpoint slack after the clock tree"), but the global-route repair acts in between, so that change does not size the clock tree margin by itself. The placement margin of 30 ps left +17.6 ps and +24.1 ps at placement, and the two runs then lost 70 ps and 58 ps at the clock tree on single paths (the `retire_ready` port path through the reset's buffer tree at seven tables, since given a reset of its own, and one path from the key unit into the prediction queue at six), which are causes to fix rather than margin.
 
 ===============  =========  ========  ======================================  ===============================================================
 Stage            Setup      Hold      Read by                                 Reason
@@ -180,8 +182,8 @@ clock tree       20 ps      8 ps      repair after the tree, and hold repair  Ab
                                                                               scan input, whose clock-to-output at FF is 28 ps.
 route            10 ps      10 ps     repair at global routing                Left for the extraction against the estimate, which the ECO
                                                                               stage repairs on. The figure is general practice.
-eco              10 ps      10 ps     repair in the ECO stage, on the         Left for the second route against the first, which take the
-                                      extraction of the first route           same placement and differ in detours only.
+eco              10 ps      10 ps     repair in the ECO stage, on the         Left for the route of the changed nets, which keeps every
+                                      extraction of the detailed route        other wire.
 ===============  =========  ========  ======================================  ===============================================================
 
 `repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
