@@ -144,9 +144,13 @@ The sign-off's timing groups were run on the finished block with the pending lis
 
 The worst setup path runs from the core reset's register in the key unit (`keys[0].u_key.reset`, which synthesis shares between both key units) through twenty slew buffers in series (`load_slew12971` to `load_slew12933`, about 540 ps), an inverter and four BUFx24 in series on the reset's fan-out, to `keys[1].u_key.stack_next[18]`. It is the same serial chain on a high-fan-out net as the stack pointer's before the copies, now on the reset. The fix to try next is at that cause: a fan-out tree for such nets before placement, or a reset register for each key unit and slice.
 
-What was not done
------------------
+Sign-off
+--------
 
-The full `make signoff` (with `--record`) was not run on this block: a watcher script of this run stopped `make` when the sign-off began, so that the pending list could first take the new figures, and a whole run (about 72 minutes) no longer fitted the session. The project's own checks on the routed block and the views were not run either. `runs/signoff.csv` therefore still holds the figures of 1c2af35.
+The sign-off ran on the finished block with the pending list of commit 0a4b024 (`signoff run signoff/itp.toml -j 14 --record` on cores 0 to 14, about 2,300 s); `make`, which a watcher script of this run had stopped when its sign-off began, was not used for it::
+
+   SIGNOFF OPEN itp (not signed off): 18 passed; open: bench, coverage, mutants, gatesim, power, ir, slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Placement, size, structure, design, grid, parasitics, equivalence, corners, crossings, LVS, constrained, clocks, exceptions, sdc, routing, macros, rtl and DRC passed. Every open item is on the pending list: the server-mix throughput and the checks that need it, setup at SS, and the slew, capacitance and port-buffer items. `runs/signoff.csv` holds this run's figures (setup -0.046 ns, hold +0.009 ns). The project's own checks on the routed block and the views were not run on it.
 
 With that pending list, `signoff run signoff/itp.toml -j 8 --only slack,electrical` on the same block (102 s) read both groups as open: every failing item stands on a pending row. The layout pictures `runs/placed.png` and `runs/final.png` are from this run (`make picture`).

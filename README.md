@@ -6,7 +6,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 The picture is the finished block of the release run of 03563b0 (runs/flow-release-keep.rst).
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction, but the second route read -71.3 ps at SS. Its sign-off ended in SIGNOFF FAIL with 17 checks passed: the clock-pin slew and the `scan_out` port buffers are fixed, so their pending rows had nothing under them, and a port path (`pred_target[15]`, -34.6 ps) had no row. `signoff/pending` carries that run's figures (section Open work). The next release run, of the RTL with four copies of the stack pointer (commit 03563b0) and an ECO stage that keeps the wires of every net its repair leaves alone, routed to the end without a fault and repaired the extraction from -57.7 ps to -3.3 ps of setup and from -7.5 ps to +10.0 ps of hold (runs/flow-release-keep.rst); its ECO route ended without a fault, and the finish stage read -45.9 ps of setup at SS on 8 endpoints (total -156.7 ps, against -1,599.4 ps at 1c2af35). The sign-off's slack, clocks, electrical and routing groups on that block (`signoff run --only`) passed clocks and routing, gave +9.1 ps of hold in both modes, and with the pending list of commit 899fd4d read slack and electrical as open; the full `make signoff` with `--record` was not run on it, so the targets table below still names the earlier release. The project's own correlation and stage checks miss their targets (section Sign-off).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction, but the second route read -71.3 ps at SS. Its sign-off ended in SIGNOFF FAIL with 17 checks passed: the clock-pin slew and the `scan_out` port buffers are fixed, so their pending rows had nothing under them, and a port path (`pred_target[15]`, -34.6 ps) had no row. `signoff/pending` carries that run's figures (section Open work). The next release run, of the RTL with four copies of the stack pointer (commit 03563b0) and an ECO stage that keeps the wires of every net its repair leaves alone, routed to the end without a fault and repaired the extraction from -57.7 ps to -3.3 ps of setup and from -7.5 ps to +10.0 ps of hold (runs/flow-release-keep.rst); its ECO route ended without a fault, and the finish stage read -45.9 ps of setup at SS on 8 endpoints (total -156.7 ps, against -1,599.4 ps at 1c2af35). The sign-off's slack, clocks, electrical and routing groups on that block (`signoff run --only`) passed clocks and routing, gave +9.1 ps of hold in both modes, and the full sign-off with `--record` on that block ended in SIGNOFF OPEN with 18 checks passed and every failed item on the pending list (runs/signoff.csv holds its figures). The targets table below still names the earlier release except where this paragraph gives a figure. The project's own correlation and stage checks miss their targets (section Sign-off).
 
 ## Targets and results
 
