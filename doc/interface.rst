@@ -142,7 +142,7 @@ Busy handshakes therefore never change a hold register while it crosses. Writes 
 Resets
 ------
 
-Both resets are active low. `rst_n` may be asserted asynchronously and is synchronised inside (released after two `clk` edges). `hresetn` is asserted asynchronously and released synchronously to `hclk` by the fabric, as AMBA requires. Each may be asserted alone or with the other, at any time.
+Both resets are active low. `rst_n` may be asserted asynchronously and is synchronised inside. The ready outputs and `pred_valid` fall at once, the units enter reset at the second `clk` edge and leave it at the third `clk` edge after `rst_n` rises. `hresetn` is asserted asynchronously and released synchronously to `hclk` by the fabric, as AMBA requires. Each may be asserted alone or with the other, at any time.
 
 ===========  =============  ====================================================================
 Reset        Minimum        Effect

@@ -205,7 +205,7 @@ Module               Function
 `itp_sram_128x64`    wrapper of `fakeram7_128x64`
 `itp_clock_gate`     wrapper of the kit's ICG cell
 `itp_sync`           two-flop synchroniser
-`itp_reset_sync`     reset synchroniser, one for the core and one for the ready gates
+`itp_reset_sync`     reset synchroniser, one for the core and one for the ready and valid gates
 ===================  ==========================================================================
 
 Each thread's stack pointer is held in five registers that load the same value in every cycle: one for the checkpoint write and the stack writes, and four copies that each select the stack reads of one slice of the address bits (bits 0 to 11, 12 to 23, 24 to 35 and 36 to 45). With one register, the select bits of all 46 read multiplexers came from a single flop through a serial chain of buffers, which was the worst setup path of the release run of commit 1c2af35 (about 630 ps of buffers at SS). Synthesis keeps the copies, which it would otherwise merge as equal registers.
@@ -223,7 +223,9 @@ scan shift     both         10 ns, in phase         every scan flop, mode `shift
 
 Only two kinds of signal cross between the domains: single-bit requests and acknowledges through `itp_sync`, and hold registers that are stable while the request that qualifies them is high. The interface specification gives the resets.
 
-The core reset is released by `u_reset_sync`, whose output reaches every core register through the reset's buffer tree. The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of the release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies fall at once. They can be released one cycle apart when `rst_n` rises near a clock edge, which is harmless because the registered readies stay low until the table clear ends.
+The core reset is released by `u_reset_sync`. Its output is registered once more for each unit (`u_config_sync`, `u_fetch_stage`, each key unit, each table, `u_select`, `u_region`, `u_pred_queue`, `u_resolve` and `u_retire`), and each of the 16 copies drives only its own unit, so that every reset net stays within one unit. Synthesis keeps the copies, which it would otherwise merge as equal registers. With one net from the synchroniser to all 1,587 loads, the worst setup path of the release run of commit 03563b0 ran from that register through twenty slew buffers in series (about 540 ps at SS) into the key unit's stack (Release run with the stack pointer copies and the kept-wire ECO, section Release run). The units therefore enter reset at the second `clk` edge after `rst_n` falls and leave it at the third edge after `rst_n` rises, all in the same cycle.
+
+The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) and `pred_valid` are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of an earlier release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies and `pred_valid` fall at once, one edge before the units enter reset. The gates are released one cycle before the units, or two when `rst_n` rises near a clock edge, which is harmless because the registered readies and the prediction queue's valid stay low until the table clear ends.
 
 Clock tree
 ----------

@@ -67,9 +67,35 @@ module itp
     .reset(reset)
   );
 
+  // unit resets
+  // every unit takes a kept register copy of the core reset, so that each reset net stays within its unit
+  // the single synchroniser output had 1,587 loads across the die and reached them through twenty slew buffers
+  // in series, about 540 ps at SS on the worst setup path of the release run of commit 03563b0
+  // the copies enter and leave reset together, one clk edge after the synchroniser
+  localparam int RESET_CONFIG = 0;
+  localparam int RESET_FETCH = 1;
+  localparam int RESET_KEYS = 2;
+  localparam int RESET_TABLES = RESET_KEYS + NUM_THREADS;
+  localparam int RESET_SELECT = RESET_TABLES + NUM_TABLES;
+  localparam int RESET_REGION = RESET_SELECT + 1;
+  localparam int RESET_PRED_QUEUE = RESET_REGION + 1;
+  localparam int RESET_RESOLVE = RESET_PRED_QUEUE + 1;
+  localparam int RESET_RETIRE = RESET_RESOLVE + 1;
+  localparam int RESET_COPIES = RESET_RETIRE + 1;
+
+  logic [RESET_COPIES-1:0] unit_reset;
+
+  for (genvar u = 0; u < RESET_COPIES; u++) begin : reset_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_reset[u] <= reset;
+    end
+  end
+
   // ready reset
   // own synchroniser, so that the ready ports never wait on the core reset's buffer tree
-  // a release one cycle apart from the core reset is safe, as the registered readies stay low through the table clear
+  // it also gates pred_valid, because the units enter reset one edge after the synchronisers assert
+  // a release up to two cycles ahead of the units is safe, as the registered readies stay low through the table clear
   logic ready_reset;
 
   itp_reset_sync u_ready_reset_sync (
@@ -82,6 +108,7 @@ module itp
   logic [NUM_THREADS-1:0] fetch_ready_register;
   logic resolve_ready_register;
   logic retire_ready_register;
+  logic pred_valid_register;
   logic resolve_accept;
   logic retire_accept;
   logic retire_update;
@@ -89,6 +116,7 @@ module itp
   assign fetch_ready = fetch_ready_register & {NUM_THREADS{!ready_reset}};
   assign resolve_ready = resolve_ready_register && !ready_reset;
   assign retire_ready = retire_ready_register && !ready_reset;
+  assign pred_valid = pred_valid_register && !ready_reset;
   assign resolve_accept = resolve_valid && resolve_ready;
   assign retire_accept = retire_valid && retire_ready;
 
@@ -160,7 +188,7 @@ module itp
     .debug_result_error(debug_result_error),
     .core_ready(core_ready),
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_CONFIG]),
     .global_enable(global_enable),
     .thread_enable(thread_enable),
     .table_enable(table_enable),
@@ -201,7 +229,7 @@ module itp
 
   itp_fetch_stage u_fetch_stage (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_FETCH]),
     .fetch_valid(fetch_valid),
     .fetch_thread(fetch_thread),
     .fetch_kind(fetch_kind),
@@ -264,7 +292,7 @@ module itp
       .THREAD(t)
     ) u_key (
       .clk(clk),
-      .reset(reset),
+      .reset(unit_reset[RESET_KEYS + t]),
       .scan_en(scan_en),
       .lookup_valid(stage_a_valid),
       .lookup_thread(stage_a_thread),
@@ -330,7 +358,7 @@ module itp
       .TABLE(k)
     ) u_table (
       .clk(clk),
-      .reset(reset),
+      .reset(unit_reset[RESET_TABLES + k]),
       .lookup_valid(stage_a_valid),
       .lookup_index(lookup_index[k]),
       .lookup_tag(lookup_tag[k]),
@@ -361,7 +389,7 @@ module itp
 
   itp_select u_select (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_SELECT]),
     .lookup_thread(stage_a_thread),
     .lookup_kind(stage_a_kind),
     .lookup_pc_low(stage_a_pc[5:0]),
@@ -391,7 +419,7 @@ module itp
 
   itp_region u_region (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_REGION]),
     .rebuild_pointer(rebuild_pointer),
     .rebuild_upper(rebuild_upper),
     .train_valid(region_train_valid),
@@ -428,7 +456,7 @@ module itp
   // prediction queue
   itp_pred_queue u_pred_queue (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_PRED_QUEUE]),
     .scan_en(scan_en),
     .write_valid(stage_c_write),
     .write_thread(stage_c_thread),
@@ -441,7 +469,7 @@ module itp
     .discard_flush(discard_flush),
     .discard_oldest(discard_oldest),
     .discard_age(discard_age),
-    .pred_valid(pred_valid),
+    .pred_valid(pred_valid_register),
     .pred_thread(pred_thread),
     .pred_hit(pred_hit),
     .pred_target(pred_target),
@@ -456,7 +484,7 @@ module itp
   // the repaired history takes only the low six target bits, so resolve_target[47:8] stays unread
   itp_resolve u_resolve (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_RESOLVE]),
     .scan_en(scan_en),
     .resolve_accept(resolve_accept),
     .resolve_thread(resolve_thread),
@@ -496,7 +524,7 @@ module itp
   // retire, training writes, table clear and debug reads
   itp_retire u_retire (
     .clk(clk),
-    .reset(reset),
+    .reset(unit_reset[RESET_RETIRE]),
     .retire_accept(retire_update),
     .retire_kind(retire_kind),
     .retire_mispredict(retire_mispredict),
