@@ -67,11 +67,29 @@ lassign $::tech(clock_layers) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 set margins [dict get $::tech(margins) eco]
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin [dict get $margins setup]
+
+# no buffer removal, because the release run of 03563b0 lost the port buffer of scan_in[4] in this repair
+repair_timing -setup -setup_margin [dict get $margins setup] -skip_buffer_removal
 repair_timing -hold -hold_margin [dict get $margins hold]
 puts "after the repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# nets that still break the slew or capacitance limit on the extraction
+# repair_design buffers on its own wire estimate, so it leaves nets whose route wanders far from their pins
+# as it found them (release run of 03563b0: pred_meta[4] with 47 fF and 10 kohm between pins 43 um apart)
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+set detoured {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match instance pin]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $instance in the slew report"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  dict set detoured [$net getName] 1
+}
+puts "eco: [dict size $detoured] nets still over the slew or capacitance limit lose their wires"
 
 # only new and resized cells move in legalisation
 remove_fillers
@@ -93,7 +111,7 @@ check_placement -verbose
 
 # the wires of every net whose pins changed, or that reaches a new, resized or moved cell, go; every
 # other net keeps the first route's wires, so that the repair holds on them
-set changed [changed_nets $before_pins $before]
+set changed [lsort -unique [concat [changed_nets $before_pins $before] [dict keys $detoured]]]
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
