@@ -91,7 +91,7 @@ The region table holds 16 entries of target address bits [47:32] in flops, all z
 Prediction
 ~~~~~~~~~~
 
-For table i (1 to N) the entry read at its index hits when the table is enabled, its bank was not taken by a forced training write or debug read in that cycle, its confidence is not zero and its tag equals the lookup's tag. The base entry hits when the base table is enabled, its bank was not taken and its confidence is not zero. The provider is the highest-numbered tagged table that hits, else the base table (provider 0).
+Only lookups of kind 0 and 2 read the tables. A lookup of kind 1 or 3 reads no table, and every table misses for it. For a lookup of kind 0 or 2, the entry of table i (1 to N) read at its index hits when the table is enabled, its bank was not taken by a forced training write or debug read in that cycle, its confidence is not zero and its tag equals the lookup's tag. The base entry hits when the base table is enabled, its bank was not taken and its confidence is not zero. The provider is the highest-numbered tagged table that hits, else the base table (provider 0).
 
 =============  ===============================================================================
 Kind           Prediction
@@ -106,7 +106,7 @@ When the global enable or the thread's enable is low, `pred_hit` is low and the 
 Metadata
 ~~~~~~~~
 
-Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The metadata is computed the same way for every kind.
+Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The metadata is computed the same way for every kind. For kinds 1 and 3 no table hits, so their hit and useful bits and the confidence are zero and the provider is 0, while the indices and tags are computed as for the other kinds.
 
 ==========================  ==================  =================================================
 Bits                        Field               Content
@@ -175,7 +175,7 @@ A thread accepted in cycle n can be accepted again in cycle n + 2, so each threa
 
 Three credits per thread cover the five cycles that a request holds its queue place, so one lookup per cycle is sustained with a registered `fetch_ready`, and no prediction is lost when `pred_ready` falls.
 
-Training takes bank cycles that lookups leave free, so the retire queue drains about one update every two cycles while every cycle has a lookup. One lookup per cycle is sustained while training retires (kinds 0 and 2) arrive at up to 0.15 per cycle. The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.39 per cycle). Above 0.15 per cycle the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
+Training takes bank cycles that lookups leave free. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 reads none, so a training write waits only for a cycle in which the lookup is a direct call or a return or reads the other bank of its table. The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.4 per cycle). When training retires arrive faster than the queue drains, the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
 
 A repair occupies four cycles. The resolve is registered in the cycle after its acceptance (cycle 1), while both threads are not ready. The checkpoint is read in cycle 2, which has no lookup in stage A, and the key registers are restored at the end of cycle 3. The repaired thread is not ready in cycles 1 to 3, and the stack fold is recomputed in cycle 4, in which the thread can be accepted again. The other thread loses only cycle 1.
 

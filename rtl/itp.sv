@@ -344,6 +344,7 @@ module itp
   logic [NUM_TABLES-1:0][ROW_WIDTH-1:0] access_row;
   logic [NUM_TABLES-1:0][WORD_WIDTH-1:0] access_data;
   logic [NUM_TABLES-1:0] lookup_taken;
+  logic table_lookup_valid;
   logic clear_valid;
   logic [ROW_WIDTH-1:0] clear_row;
   logic [NUM_TABLES-1:0][1:0][WORD_WIDTH-1:0] read_word;
@@ -353,13 +354,16 @@ module itp
   logic [NUM_TABLES-1:0][INDEX_WIDTH-1:0] table_index;
   logic [NUM_TABLES-1:0][TAG_WIDTH-1:0] table_tag;
 
+  // only indirect jumps and calls read the tables, so a direct call or a return leaves every bank free for training
+  assign table_lookup_valid = stage_a_valid && !stage_a_kind[0];
+
   for (genvar k = 0; k < NUM_TABLES; k++) begin : tables
     itp_table #(
       .TABLE(k)
     ) u_table (
       .clk(clk),
       .reset(unit_reset[RESET_TABLES + k]),
-      .lookup_valid(stage_a_valid),
+      .lookup_valid(table_lookup_valid),
       .lookup_index(lookup_index[k]),
       .lookup_tag(lookup_tag[k]),
       .lookup_taken(lookup_taken[k]),
@@ -532,7 +536,7 @@ module itp
     .retire_meta(retire_meta),
     .retire_ready(retire_ready_register),
     .tables_ready(tables_ready),
-    .lookup_valid(stage_a_valid),
+    .lookup_valid(table_lookup_valid),
     .lookup_bank(lookup_bank),
     .access_valid(access_valid),
     .access_write(access_write),

@@ -79,7 +79,7 @@ module itp_table
     if (reset)
       stage_b_enable <= 1'b0;
     else
-      stage_b_enable <= table_enable && !lookup_taken;
+      stage_b_enable <= table_enable && lookup_valid && !lookup_taken;
   end
 
   always_ff @(posedge clk) begin
@@ -100,7 +100,7 @@ module itp_table
       if (reset)
         stage_b_taken <= 1'b0;
       else
-        stage_b_taken <= lookup_taken;
+        stage_b_taken <= lookup_taken || !lookup_valid;
     end
 
     always_ff @(posedge clk) begin
