@@ -34,6 +34,10 @@ foreach port [$block getBTerms] {
 # global_connect skips cells marked dont_touch, so their supplies are joined first
 global_connect
 set_dont_touch [get_cells $scan_out_buffers]
+
+# fan-out trees on the high-fan-out nets, since slew repair alone strings their loads on serial chains
+# (up to 42 buffers in series at 94b67dd, from the retire queue's head pointer to the SRAM addresses)
+set_max_fanout 24 [current_design]
 repair_design
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
