@@ -93,3 +93,52 @@ Findings of the second reading
      - serious
      - Hold registers are not reset, so a fabric reset drops or completes the commit with one whole configuration, and the fabric commits its reset configuration after its reset ends.
      - `reset`
+
+Findings on the unit reset copies and the lookups of kinds 1 and 3
+------------------------------------------------------------------
+
+Commit 79b14ae (a registered copy of the core reset for each unit, and `pred_valid` gated by the ready reset) and commit 94b67dd (lookups of kinds 1 and 3 read no table) were read against the specification's sections Prediction, Metadata, Training, Scheduling of training writes, Pipeline and Clocking and resets, and against the interface specification's section Resets. The bench was run once on commit 94b67dd with `signoff run signoff/itp.toml --only bench -j 1`, which passed 12 of its 15 items and failed the `lookup`, `reset` and `workload` runs.
+
+The table side of 94b67dd was found consistent with the Prediction and Training sections. For a lookup of kind 1 or 3 each table loads `stage_b_enable` low and, if tagged, `stage_b_taken` high, so `hit` and `useful` are zero whatever the bank returns. As an example, a return of thread 0 is in stage A in cycle n with bit 8 of its base index set, and the retire head writes row r of base bank 1 in the same cycle, which is granted because `write_bank_idle` is high. In cycle n + 1 the bank returns the old word of row r and the read mux selects it, yet the base hit is zero, no `provider_select` bit is set, and the confidence, provider and target bits taken from the tables are zero. A bank that no access touched returns an unknown word in the SRAM model, and the same terms mask it. `lookup_taken` needs `lookup_valid`, so a forced write or debug read takes nothing from a lookup of kind 1 or 3, and against a lookup of kind 0 or 2 it acts as before. Non-forced writes are granted in more cycles, so forced accesses become rarer. The `force` run (streams of indirect jumps) and the `retire` run (indirect jumps only, with `retire_ready` required to fall) passed. A debug read still captures its word in the cycle after its grant, and the `debug` run passed. The path history takes `update_target`, which for kinds 1 and 3 is zero or the stack top and never a table word, and the `index` and `tag` registers load in every cycle, so the indices and tags in the metadata follow the formulas. The failing runs compared these exact fields before the field on which they stopped. Retires of kinds 1 and 3 do not enter the retire queue, so no training reads their metadata. A lookup of kind 1 or 3 drives no chip enable, and in its cycle a bank is enabled only by the clear, a training write or a debug read. The comment on `lookup_taken` still holds at the port of `itp_retire`, and `table_lookup_valid` adds one AND gate after the stage-A flops, beside the longer path from `lookup_bank` through the hash. That path has not been timed on either commit.
+
+The reset timing of 79b14ae was followed through one assertion and one release, and no fault was found. `rst_n` falls between edges E0 and E1. The readies and `pred_valid` fall at once, the copies take the reset at E1 and the units are cleared from E2. At E1 the fetch stage can still accept a request, because its accept uses its own ready register and not the gated port. That lookup runs stage A in the next cycle (stack push, checkpoint write), and E2 clears the stage registers, credits, slots and key state, including the stack entries, whose clock gates run in reset. Its checkpoint word is written again before any read. The prediction queue can likewise return a credit at E1 for an output that the port no longer shows, and E2 clears it. A debug read that completes near E1 ends with the right data or the error flag, and the `debug` run, which asserts `rst_n` in each of 40 cycles of a debug read, passed. A copy that samples the asynchronous assertion close to E1 may resolve late, but all copies are high after E2, so each unit is cleared at E3 at the latest, as when the synchronous reset loads sampled the synchroniser directly. When `rst_n` rises between edges R0 and R1, both synchronisers release at R2 and the copies at R3. The clear writes rows 0 to 255 at edges R4 to R259 and the registered readies rise at R260, within the 264 cycles of the interface specification. A pulse of the minimum two `clk` cycles gives the units at least four clearing edges (E2 to R3). The `reset` run ran to cycle 14,478 before it stopped on TR1, and the reset checks up to that cycle passed. The four-state check was not run on either commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR1
+     - In the `lookup` run thread 1 accepts a direct call at pc 195dc03be091 in cycle 5505 (slot 31). Table 6 holds the word 001b345942bfbec6 at the call's index 0ba (tag bec6, confidence 3, useful set). No write to that entry is pending, and no access of that table can take the bank in cycle 5506. The RTL gives hit 0 and useful 0, since `stage_b_taken` was loaded high with `lookup_valid` low. `itp_model` still reads the tables for every kind, expects the entry's useful bit and stops the run at cycle 5509. The `workload` run stops the same way at cycle 3459 on a direct call, before either measured window, and the `reset` run at cycle 14,478 on a return whose base entry holds confidence 1. The sign-off bench therefore fails, coverage and mutants cannot run, and the committed bench gives no throughput figure for the change.
+     - serious
+     - For kinds 1 and 3 `match_lookup` in `itp_model` requires every hit and useful bit, the confidence and the provider to be zero, checked exactly, with indices and tags compared as now. The check table of the verification plan gets a row for it. The model change lands with the RTL change or before it.
+     - `lookup`, `workload`, `reset` (all three fail now)
+   * - TR2
+     - The section Scheduling of training writes still says that a lookup in stage A reads one bank of every table, so that the other bank is idle. With a return in stage A no bank is read, and the RTL grants the head's write of base bank 1 in that cycle even though the return's base index selects bank 1, which the section does not allow. The same section says that the lookup in the cycle of a forced write treats the table as a miss, while `lookup_taken` rises only when the lookup reads the forced bank. A forced write of bank 1 in a cycle whose indirect jump reads bank 0 of that table leaves the jump's hit in place. The Pipeline section's statement that a write waits only for a direct call, a return or a lookup of the other bank also leaves out cycles without a lookup, such as cycle 2 of a repair.
+     - moderate
+     - The scheduling text gives the rule as built. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 or a cycle without a lookup reads none. A training write is granted in any cycle in which its bank is not read and no forced debug read of that table waits. A forced write or debug read takes the bank from a lookup of kind 0 or 2 that reads that bank, and that lookup treats the table as a miss.
+     - None. The `force` run streams indirect jumps only, and under random traffic the model accepts a hit or a miss in a write window.
+   * - TR3
+     - The Pipeline section drops the rule that one lookup per cycle holds up to 0.15 training retires per cycle and gives no rate in its place, yet its last sentence refers to the rates in the verification plan, whose results, like the project overview's table Targets and results and the pending entry of the `workload` run, still give 0.975 and the old cause. The drain now depends on the share of kinds 1 and 3 among the lookups. With the `retire` run's sites, all indirect jumps, every lookup still reads one bank of every table and the queue drains about one update every two cycles, as before the change. Nothing in the specification says which training rate holds at which mix, and the 1.000 lookups per cycle at 0.414 training retires per cycle given for the change come from a scratch copy of the bench that cannot be reproduced from the commit (TR1).
+     - moderate
+     - State the requirement as numbers the bench can check, namely one lookup per cycle on the server mix at its 0.4 training retires per cycle and the training rate that holds when every lookup is of kind 0 or 2. Repeat the sweep of the record Throughput under training on the new RTL, and bring the verification plan's results, the project overview's targets and the pending list in line once the `workload` run passes.
+     - `workload` (server window) once TR1 is fixed. No run holds a mix of indirect branches only to a stated training rate.
+   * - TR4
+     - The Metadata section says that the metadata is computed the same way for every kind and then makes kinds 1 and 3 an exception. Its table still defines the hit as "table i hit" and the useful bit as that of the entry read, zero if taken, although kinds 1 and 3 read no entry. The Pipeline table lists the SRAM address and bank select in stage A for every lookup, and the interface specification's Conflicts table lets every lookup see an entry before or after a write. A model written from the Metadata table alone is the one that fails in TR1.
+     - minor
+     - Drop "the same way for every kind", give the case of kinds 1 and 3 in the hit, useful, confidence and provider rows, and note in the Pipeline table and the Conflicts table that only kinds 0 and 2 read the tables.
+     - `lookup`, once TR1 is fixed
+   * - TR5
+     - `rst_n` rises just before edge R1, so that one synchroniser leaves its set state at R1 and the other at R2. When `u_reset_sync` is the early one, `reset` falls at R2 and the copies at R3, while `ready_reset` falls only at R3, so the gates and the units are released at the same edge. When `u_ready_reset_sync` is early, the gates lead by two cycles and the units leave reset at R4. The specification gives a lead of one or two cycles, and both specifications give the third edge for the units, which is the fourth in the second case. Neither case fails, because the registered readies and `pred_valid_register` stay low until the clear ends (R260, or R261). The interface specification's sentence also leaves out the event from which the units' entry is counted.
+     - minor
+     - Give the release as the third `clk` edge after `rst_n` rises, or the fourth when it rises close to an edge, with the gates released up to two cycles before the units or at the same edge, and count the entry from the fall of `rst_n`.
+     - None. The bench releases `rst_n` between edges and Verilator models no recovery time, so the late cases are not simulated. The `reset` run checks the 264-cycle bound.
+   * - TR6
+     - The integration notes were not changed by 79b14ae. Their Resets table still gives the release of `rst_n` after two `clk` edges, and their Port timing section names the readies alone as outputs behind a gate with the reset state and has them leave through the core reset's buffer chain. Since 79b14ae the units leave reset at the third edge and `pred_valid` also passes through a gate on `ready_reset`, so `rst_n` now reaches the `pred_valid` port through the asynchronous set of `u_ready_reset_sync` under the one-period bound of the `rst_n` exception. The project overview's section RTL freeze still names 03563b0 as the frozen RTL and as the last commit that changed the RTL, and no synthesis, timing or sign-off figure of 94b67dd is recorded.
+     - minor
+     - Bring the Resets table and the Port timing text of the integration notes in line with the two commits, and move the RTL freeze of the project overview only after a release run has timed both commits.
+     - None. The sign-off `slack` and `crossings` checks have not been run on either commit.
