@@ -57,7 +57,8 @@ Both resets are active low and may be asserted alone or together, at any time.
 Reset        Minimum assertion      Timing
 ===========  =====================  =============================================================
 `rst_n`      2 `clk` cycles         asserted asynchronously and released through the block's own
-                                    synchroniser after two `clk` edges. Its paths are bounded to
+                                    synchroniser and a registered copy in each unit after three
+                                    `clk` edges. Its paths are bounded to
                                     one core period (1,250 ps) without clock latency and have no
                                     hold check. The core ports stay not ready until the table
                                     clear ends, at most 264 cycles after `rst_n` rises.
@@ -87,7 +88,7 @@ AHB-Lite               1,250 ps   1,250 ps   435.0       12.5        854.1      
 scan (mode func)       680 ps     560 ps     271.6       3.5         not timed    not timed
 =====================  =========  =========  ==========  ==========  ===========  ===========
 
-The tightest input is `pred_ready`, which reaches the enables of the prediction queue's clock gates. `rst_n` met its 1,250 ps bound with 1,200.6 ps of recovery slack at SS. The readies of the fetch, resolve and retire ports leave through the core reset's buffer chain, which leaves them 29.8 to 42.9 ps of setup slack at SS.
+The tightest input is `pred_ready`, which reaches the enables of the prediction queue's clock gates. `rst_n` met its 1,250 ps bound with 1,200.6 ps of recovery slack at SS. The readies of the fetch, resolve and retire ports and `pred_valid` leave through a gate on the ready reset synchroniser, which `rst_n` sets asynchronously, so they fall at once when `rst_n` falls. That synchroniser drives only those gates and the accept logic behind them.
 
 In scan shift (mode `shift`) every port has a budget of 4 ns at 100 MHz. The release build missed output hold there on `hrdata` and `scan_out[7]` (-32.2 ps at SS, -33.8 ps at FF) and input hold on one `scan_in` bit (-5.4 ps at SS), because of the skew between the two trees.
 

@@ -142,7 +142,7 @@ Busy handshakes therefore never change a hold register while it crosses. Writes 
 Resets
 ------
 
-Both resets are active low. `rst_n` may be asserted asynchronously and is synchronised inside. The ready outputs and `pred_valid` fall at once, the units enter reset at the second `clk` edge and leave it at the third `clk` edge after `rst_n` rises. `hresetn` is asserted asynchronously and released synchronously to `hclk` by the fabric, as AMBA requires. Each may be asserted alone or with the other, at any time.
+Both resets are active low. `rst_n` may be asserted asynchronously and is synchronised inside. The ready outputs and `pred_valid` fall at once when `rst_n` falls. The units enter reset at the second `clk` edge after `rst_n` falls and leave it at the third `clk` edge after `rst_n` rises, or the fourth when it rises close to an edge. `hresetn` is asserted asynchronously and released synchronously to `hclk` by the fabric, as AMBA requires. Each may be asserted alone or with the other, at any time.
 
 ===========  =============  ====================================================================
 Reset        Minimum        Effect
@@ -177,10 +177,11 @@ Where two requests meet on one entry or resource, the outcome is this:
 ==================================================  ==============================================================
 Requests                                            Outcome
 ==================================================  ==============================================================
-lookup and training write to the same entry         The lookup sees the entry as it stood before or after the
-                                                    write, by the cycle in which the write lands (see Retire).
-                                                    A lookup whose bank is taken by a forced write treats that
-                                                    table as a miss.
+lookup and training write to the same entry         A lookup of kind 0 or 2 sees the entry as it stood before or
+                                                    after the write, by the cycle in which the write lands (see
+                                                    Retire). A lookup whose bank is taken by a forced write
+                                                    treats that table as a miss. Lookups of kinds 1 and 3 read
+                                                    no table.
 training write and debug read of the same entry     The order is free: the read returns the entry before or after
                                                     the write.
 two training writes to the same entry               Applied in acceptance order of their updates; the later wins.

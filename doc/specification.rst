@@ -106,15 +106,15 @@ When the global enable or the thread's enable is low, `pred_hit` is low and the 
 Metadata
 ~~~~~~~~
 
-Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The metadata is computed the same way for every kind. For kinds 1 and 3 no table hits, so their hit and useful bits and the confidence are zero and the provider is 0, while the indices and tags are computed as for the other kinds.
+Every prediction carries the lookup's metadata in `pred_meta`, which the core returns unchanged in `retire_meta`. The indices and tags are computed for every kind. A lookup of kind 1 or 3 reads no entry, so its hit and useful bits and its confidence are zero and its provider is 0.
 
 ==========================  ==================  =================================================
 Bits                        Field               Content
 ==========================  ==================  =================================================
 [27(i-1) +: 9]              index of table i    the index computed above
 [27(i-1) + 9 +: 16]         tag of table i      the tag computed above
-[27(i-1) + 25]              hit of table i      table i hit
-[27(i-1) + 26]              useful of table i   useful bit of the entry read (zero if taken)
+[27(i-1) + 25]              hit of table i      table i hit (zero for kinds 1 and 3)
+[27(i-1) + 26]              useful of table i   useful bit of the entry read (zero if taken, and for kinds 1 and 3)
 [27N +: 9]                  base index          the base index
 [27N + 9 +: 2]              confidence          confidence of the provider's entry, zero if no hit
 [27N + 11 +: P]             provider            0 for the base table, else the table number
@@ -134,7 +134,7 @@ Training writes are write-only: the metadata carries every field that a write ne
 Scheduling of training writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The retire queue holds eight updates and writes them in acceptance order. The update at the head writes each of its (at most two) tables in the first cycle in which the addressed bank is idle, the two tables independently. A lookup in stage A reads one bank of every table, so the other bank is idle. A write that has waited 16 cycles takes its bank in the next cycle, and the lookup in that cycle treats that table as a miss. Debug reads are scheduled the same way, below training writes. In each cycle a bank serves one access in this order of priority: the table clear, a forced training write, a forced debug read, a lookup, a training write, a debug read.
+The retire queue holds eight updates and writes them in acceptance order. The update at the head writes each of its (at most two) tables in the first cycle in which the addressed bank is idle, the two tables independently. A lookup of kind 0 or 2 in stage A reads one bank of every table, so the other bank is idle. A lookup of kind 1 or 3, or a cycle without a lookup, reads no bank, so both banks are idle. A write that has waited 16 cycles takes its bank in the next cycle, and a lookup of kind 0 or 2 that reads that bank in that cycle treats that table as a miss. Debug reads are scheduled the same way, below training writes. In each cycle a bank serves one access in this order of priority: the table clear, a forced training write, a forced debug read, a lookup, a training write, a debug read.
 
 Checkpoints
 ~~~~~~~~~~~
@@ -165,7 +165,7 @@ Pipeline
 Stage     Cycle  Work
 ========  =====  ================================================================================
 R         0      request presented; accepted at the clock edge when `fetch_valid` and `fetch_ready[fetch_thread]`
-A         1      index and tag of every table, SRAM address and bank select, checkpoint write, stack push or pop, stack top read
+A         1      index and tag of every table, SRAM address and bank select (kinds 0 and 2), checkpoint write, stack push or pop, stack top read
 B         2      SRAM read data, tag compare beside each table, longest-match select, path history and folds updated into the key registers
 C         3      region table read rebuilds target bits [47:32], metadata assembled, prediction queue written
 Q         4      `pred_valid` from the queue output register, transfer when `pred_ready`
@@ -175,7 +175,7 @@ A thread accepted in cycle n can be accepted again in cycle n + 2, so each threa
 
 Three credits per thread cover the five cycles that a request holds its queue place, so one lookup per cycle is sustained with a registered `fetch_ready`, and no prediction is lost when `pred_ready` falls.
 
-Training takes bank cycles that lookups leave free. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 reads none, so a training write waits only for a cycle in which the lookup is a direct call or a return or reads the other bank of its table. The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.4 per cycle). When training retires arrive faster than the queue drains, the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
+Training takes bank cycles that lookups leave free. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 reads none, so a training write waits only for a cycle in which its bank is not read (see Scheduling of training writes). The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.4 per cycle). When training retires arrive faster than the queue drains, the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
 
 A repair occupies four cycles. The resolve is registered in the cycle after its acceptance (cycle 1), while both threads are not ready. The checkpoint is read in cycle 2, which has no lookup in stage A, and the key registers are restored at the end of cycle 3. The repaired thread is not ready in cycles 1 to 3, and the stack fold is recomputed in cycle 4, in which the thread can be accepted again. The other thread loses only cycle 1.
 
@@ -223,9 +223,9 @@ scan shift     both         10 ns, in phase         every scan flop, mode `shift
 
 Only two kinds of signal cross between the domains: single-bit requests and acknowledges through `itp_sync`, and hold registers that are stable while the request that qualifies them is high. The interface specification gives the resets.
 
-The core reset is released by `u_reset_sync`. Its output is registered once more for each unit (`u_config_sync`, `u_fetch_stage`, each key unit, each table, `u_select`, `u_region`, `u_pred_queue`, `u_resolve` and `u_retire`), and each of the 16 copies drives only its own unit, so that every reset net stays within one unit. Synthesis keeps the copies, which it would otherwise merge as equal registers. With one net from the synchroniser to all 1,587 loads, the worst setup path of the release run of commit 03563b0 ran from that register through twenty slew buffers in series (about 540 ps at SS) into the key unit's stack (Release run with the stack pointer copies and the kept-wire ECO, section Release run). The units therefore enter reset at the second `clk` edge after `rst_n` falls and leave it at the third edge after `rst_n` rises, all in the same cycle.
+The core reset is released by `u_reset_sync`. Its output is registered once more for each unit (`u_config_sync`, `u_fetch_stage`, each key unit, each table, `u_select`, `u_region`, `u_pred_queue`, `u_resolve` and `u_retire`), and each of the 16 copies drives only its own unit, so that every reset net stays within one unit. Synthesis keeps the copies, which it would otherwise merge as equal registers. With one net from the synchroniser to all 1,587 loads, the worst setup path of the release run of commit 03563b0 ran from that register through twenty slew buffers in series (about 540 ps at SS) into the key unit's stack (Release run with the stack pointer copies and the kept-wire ECO, section Release run). The units therefore enter reset at the second `clk` edge after `rst_n` falls and leave it at the third edge after `rst_n` rises, or the fourth when `rst_n` rises close to an edge, all in the same cycle.
 
-The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) and `pred_valid` are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of an earlier release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies and `pred_valid` fall at once, one edge before the units enter reset. The gates are released one cycle before the units, or two when `rst_n` rises near a clock edge, which is harmless because the registered readies and the prediction queue's valid stay low until the table clear ends.
+The ready outputs (`fetch_ready`, `resolve_ready` and `retire_ready`) and `pred_valid` are gated by a second synchroniser of the same kind, `u_ready_reset_sync`, which drives only those gates and the accept logic behind them, so that a ready port path runs from a flop through its gates and never through the reset's buffer tree. With the core reset on those gates, the clock tree report of an earlier release run showed the `retire_ready` path from `keys[0].u_key.reset` through 20 buffers of that tree missing setup by 52.6 ps at SS (Release run: clean checkout to sign-off, section Stages). Both synchronisers are set asynchronously by `rst_n`, so the readies and `pred_valid` fall at once, one edge before the units enter reset. The gates are released one cycle before the units, and when `rst_n` rises close to an edge the two synchronisers can release one edge apart, so the gates then lead by two cycles or open at the same edge as the units. This is harmless because the registered readies and the prediction queue's valid stay low until the table clear ends.
 
 Clock tree
 ----------
