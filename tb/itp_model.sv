@@ -463,53 +463,65 @@ package itp_model_pkg;
       if (!record.hit && record.target != '0)
         return $sformatf("target %012x with pred_hit low", record.target);
 
-      // allowed set of every tagged table
-      for (int i = 1; i <= TAGGED; i++) begin
-        entry_candidates(i, key_index[i], read_cycle, read_cycle, list);
-        taken = busy[i].covers(read_cycle);
-        found = taken && !meta_hit(record.meta, i) && !meta_useful(record.meta, i);
-        foreach (list[k]) begin
-          bit hit;
-          hit = version.table_enable[i] && list[k][17:16] != 0 && int'(list[k][15:0]) == key_tag[i];
-          if (hit == meta_hit(record.meta, i) && list[k][18] == meta_useful(record.meta, i))
-            found = 1;
-        end
-        if (!found)
-          return $sformatf("table %0d hit %0d useful %0d not allowed at index %03x, tag %04x, entries %s(%s)",
-                           i, meta_hit(record.meta, i), meta_useful(record.meta, i), key_index[i], key_tag[i],
-                           describe(i, key_index[i]), taken ? "bank may be taken" : $sformatf("bank free, %0d windows from %0d", busy[i].first_cycle.size(), busy[i].first_cycle.size() > 0 ? busy[i].first_cycle[0] : -1));
-      end
-
-      // provider entry, confidence and target
       predicting = version.control[0] && version.control[1 + record.thread];
-      confidence = meta_confidence(record.meta);
-      entry_candidates(provider, key_index[provider], read_cycle, read_cycle, list);
-      taken = busy[provider].covers(read_cycle);
-      found = 0;
-      if (provider == 0 && confidence == 0) begin
-        found = taken || !version.table_enable[0];
-        foreach (list[k])
-          if (list[k][17:16] == 0)
-            found = 1;
-        if (found && predicting && (record.kind == 0 || record.kind == 2) && record.hit)
-          return "pred_hit high with no provider hit";
+
+      // direct calls and returns miss in every table
+      if (record.kind == 1 || record.kind == 3) begin
+        for (int i = 1; i <= TAGGED; i++)
+          if (meta_hit(record.meta, i) || meta_useful(record.meta, i))
+            return $sformatf("table %0d hit %0d useful %0d for kind %0d, which reads no table",
+                             i, meta_hit(record.meta, i), meta_useful(record.meta, i), record.kind);
+        if (meta_confidence(record.meta) != 0 || provider != 0)
+          return $sformatf("provider %0d confidence %0d for kind %0d, which reads no table",
+                           provider, meta_confidence(record.meta), record.kind);
       end else begin
-        foreach (list[k]) begin
-          bit usable;
-          usable = version.table_enable[provider] && int'(list[k][17:16]) == confidence && confidence != 0
-                   && (provider == 0 || (int'(list[k][15:0]) == key_tag[provider] && list[k][18] == meta_useful(record.meta, provider)));
-          if (usable && predicting && (record.kind == 0 || record.kind == 2))
-            usable = record.hit && record.target == word_target(list[k], record.accept_cycle);
-          if (usable)
-            found = 1;
+        // allowed set of every tagged table
+        for (int i = 1; i <= TAGGED; i++) begin
+          entry_candidates(i, key_index[i], read_cycle, read_cycle, list);
+          taken = busy[i].covers(read_cycle);
+          found = taken && !meta_hit(record.meta, i) && !meta_useful(record.meta, i);
+          foreach (list[k]) begin
+            bit hit;
+            hit = version.table_enable[i] && list[k][17:16] != 0 && int'(list[k][15:0]) == key_tag[i];
+            if (hit == meta_hit(record.meta, i) && list[k][18] == meta_useful(record.meta, i))
+              found = 1;
+          end
+          if (!found)
+            return $sformatf("table %0d hit %0d useful %0d not allowed at index %03x, tag %04x, entries %s(%s)",
+                             i, meta_hit(record.meta, i), meta_useful(record.meta, i), key_index[i], key_tag[i],
+                             describe(i, key_index[i]), taken ? "bank may be taken" : $sformatf("bank free, %0d windows from %0d", busy[i].first_cycle.size(), busy[i].first_cycle.size() > 0 ? busy[i].first_cycle[0] : -1));
         end
-      end
-      if (!found) begin
-        if (list.size() > 0)
-          return $sformatf("provider %0d confidence %0d hit %0d target %012x not allowed, entry %016x would give %012x",
-                           provider, confidence, record.hit, record.target, list[list.size() - 1],
-                           word_target(list[list.size() - 1], record.accept_cycle));
-        return $sformatf("provider %0d confidence %0d not allowed", provider, confidence);
+
+        // provider entry, confidence and target
+        confidence = meta_confidence(record.meta);
+        entry_candidates(provider, key_index[provider], read_cycle, read_cycle, list);
+        taken = busy[provider].covers(read_cycle);
+        found = 0;
+        if (provider == 0 && confidence == 0) begin
+          found = taken || !version.table_enable[0];
+          foreach (list[k])
+            if (list[k][17:16] == 0)
+              found = 1;
+          if (found && predicting && record.hit)
+            return "pred_hit high with no provider hit";
+        end else begin
+          foreach (list[k]) begin
+            bit usable;
+            usable = version.table_enable[provider] && int'(list[k][17:16]) == confidence && confidence != 0
+                     && (provider == 0 || (int'(list[k][15:0]) == key_tag[provider] && list[k][18] == meta_useful(record.meta, provider)));
+            if (usable && predicting)
+              usable = record.hit && record.target == word_target(list[k], record.accept_cycle);
+            if (usable)
+              found = 1;
+          end
+        end
+        if (!found) begin
+          if (list.size() > 0)
+            return $sformatf("provider %0d confidence %0d hit %0d target %012x not allowed, entry %016x would give %012x",
+                             provider, confidence, record.hit, record.target, list[list.size() - 1],
+                             word_target(list[list.size() - 1], record.accept_cycle));
+          return $sformatf("provider %0d confidence %0d not allowed", provider, confidence);
+        end
       end
 
       // kinds that do not predict from the tables

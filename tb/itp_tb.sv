@@ -1678,15 +1678,35 @@ module itp_tb;
     end
   endtask
 
+  // returns of thread 1 between the lookups of thread 0 leave that bank idle every other cycle
+  task automatic stream_returns(address_t pc, int count);
+    for (int k = 0; k < count; k++) begin
+      request(0, 0, pc);
+      request(1, 3, pc);
+    end
+  endtask
+
   function automatic bit table_missed(lookup_record record, int table_number);
     if (table_number == 0)
       return meta_provider(record.meta) == 0 && meta_confidence(record.meta) == 0;
     return !meta_hit(record.meta, table_number);
   endfunction
 
-  // the access could only be forced, so exactly one lookup of the window sees the table as a miss
-  function automatic void check_taken(string what, int table_number, int first, int last);
-    int accepted [int];
+  function automatic int thread_accepted(int when);
+    for (int t = 0; t < 2; t++)
+      foreach (model.threads[t].retire_queue[k])
+        if (model.threads[t].retire_queue[k].accept_cycle == when)
+          return t;
+    return -1;
+  endfunction
+
+  // With the bank read in every cycle of the window the access can only be forced, and exactly one lookup sees the
+  // table as a miss. With the bank idle in every other cycle the access is never forced, and no lookup may miss.
+  function automatic void check_window(string what, int table_number, int first, int last, bit forced);
+    int kinds [int];
+    int banks [int];
+    int reads;
+    int adjacent;
     int misses;
     lookup_record record;
     misses = 0;
@@ -1694,16 +1714,39 @@ module itp_tb;
       foreach (model.threads[t].retire_queue[k]) begin
         record = model.threads[t].retire_queue[k];
         if (record.accept_cycle >= first && record.accept_cycle <= last) begin
-          accepted[record.accept_cycle] = 1;
-          if (table_missed(record, table_number))
-            misses++;
+          kinds[record.accept_cycle] = record.kind;
+          if (record.kind == 0 || record.kind == 2) begin
+            banks[meta_index(record.meta, table_number) / 256] = 1;
+            if (table_missed(record, table_number))
+              misses++;
+          end
         end
       end
-    model.check(accepted.num() == last - first + 1,
+
+    reads = 0;
+    adjacent = 0;
+    foreach (kinds[c])
+      if (kinds[c] == 0 || kinds[c] == 2) begin
+        reads++;
+        if (kinds.exists(c + 1) && (kinds[c + 1] == 0 || kinds[c + 1] == 2))
+          adjacent++;
+      end
+    model.check(kinds.num() == last - first + 1,
                 $sformatf("%s of table %0d: lookups in %0d of the %0d cycles %0d to %0d", what, table_number,
-                          accepted.num(), last - first + 1, first, last));
-    model.check(misses == 1, $sformatf("%s of table %0d: %0d lookups accepted in cycles %0d to %0d see the table as a miss, expected 1",
-                                       what, table_number, misses, first, last));
+                          kinds.num(), last - first + 1, first, last));
+    model.check(banks.num() == 1, $sformatf("%s of table %0d: lookups accepted in cycles %0d to %0d read %0d banks of the table",
+                                            what, table_number, first, last, banks.num()));
+    if (forced) begin
+      model.check(reads == kinds.num(), $sformatf("%s of table %0d: %0d lookups accepted in cycles %0d to %0d read no table",
+                                                  what, table_number, kinds.num() - reads, first, last));
+      model.check(misses == 1, $sformatf("%s of table %0d: %0d lookups accepted in cycles %0d to %0d see the table as a miss, expected 1",
+                                         what, table_number, misses, first, last));
+    end else begin
+      model.check(adjacent == 0, $sformatf("%s of table %0d: %0d pairs of adjacent cycles in %0d to %0d both read the table",
+                                           what, table_number, adjacent, first, last));
+      model.check(misses == 0, $sformatf("%s of table %0d: %0d lookups accepted in cycles %0d to %0d see the table as a miss, expected none",
+                                         what, table_number, misses, first, last));
+    end
   endfunction
 
   // hits retire as correct, so the entries keep their tags and targets
@@ -1722,8 +1765,10 @@ module itp_tb;
   task automatic test_force();
     address_t pc;
     address_t truth [9];
+    address_t target;
     lookup_record record;
     int first;
+    int phases;
     power_up(4);
     wait_core_ready();
     traffic(0, 0, 0, 0, 100);
@@ -1769,7 +1814,7 @@ module itp_tb;
       first = last_retire_cycle + 1;
       wait_requests();
       wait_cycles(8);
-      check_taken("training write", k, first, first + 17);
+      check_window("training write", k, first, first + 17, 1);
       retire_stream();
 
       // a debug read of the same entry
@@ -1778,7 +1823,43 @@ module itp_tb;
       debug_check(k, meta_index(record.meta, k), 0);
       wait_requests();
       wait_cycles(8);
-      check_taken("debug read", k, debug_start_cycle - 2, debug_end_cycle);
+      check_window("debug read", k, debug_start_cycle - 2, debug_end_cycle, 1);
+      retire_stream();
+
+      // a mispredict rewrites the entry between returns, with the retire in both phases of the alternation
+      phases = 0;
+      for (int attempt = 0; attempt < 4 && phases != 3; attempt++) begin
+        stream_returns(pc, 30);
+        wait_cycles(8 + attempt);
+        if (model.threads[0].retire_queue.size() == 0)
+          stop_bench("no prediction of the return stream transferred");
+        record = model.threads[0].retire_queue[0];
+        target = record.target ^ {16'b0, 24'($urandom()) | 24'h1, 6'b0};
+        record.truth = target;
+        retire_mask = 1;
+        retire_count(1);
+        retire_mask = 3;
+        first = last_retire_cycle + 1;
+        wait_requests();
+        wait_cycles(8);
+        if (thread_accepted(last_retire_cycle) >= 0)
+          phases |= 1 << thread_accepted(last_retire_cycle);
+        check_window("training write between returns", k, first, first + 17, 0);
+        model.check(youngest_record(0).target == target,
+                    $sformatf("table %0d predicts %012x after the write between returns, expected %012x",
+                              k, youngest_record(0).target, target));
+        retire_stream();
+      end
+      model.check(phases == 3, $sformatf("retires between returns accepted in cycles of thread %s only",
+                                         phases == 1 ? "0" : phases == 2 ? "1" : "none"));
+
+      // a debug read of the same entry between returns
+      stream_returns(pc, 50);
+      wait_cycles(10);
+      debug_check(k, meta_index(record.meta, k), 0);
+      wait_requests();
+      wait_cycles(8);
+      check_window("debug read between returns", k, debug_start_cycle - 2, debug_end_cycle, 0);
       retire_stream();
     end
     write_config(3'h7, 9'h1ff, 0);
