@@ -37,15 +37,17 @@ latency                                      exact        at least 4 cycles, at 
 indices, tags, base index in `pred_meta`     exact        within the configurations that may be loaded (see below)
 provider field                               exact        highest tagged hit in the metadata
 return target and `pred_hit` of kinds 1, 3   exact        stack top before the pop, zero for a direct call
-table hit, useful bit, confidence, target    allowed set  every candidate word of an entry with a pending write, or a miss
+table hits of kinds 1, 3                     exact        every hit and useful bit, the confidence and the provider zero
+table hit, useful bit, confidence, target    allowed set  for kinds 0 and 2, each candidate word of a pending write or a miss
 configuration of a lookup                    allowed set  committed versions between the last settled and the newest
 debug read data                              allowed set  entry words whose write window overlaps the read
 debug read under continuous lookups          exact        STATUS[1] clear within 40 cycles of the command (20 for the read itself)
 lookup in the cycle of a forced access       exact        a miss in that table, with the bank read by a lookup in every cycle
+lookup during an access between returns      exact        no miss in that table, with the bank read in every other cycle
 AHB response and register read data          exact        register table, errors and reset values
 ===========================================  ===========  ========================================================================
 
-A training write of an update accepted in cycle m is pending from cycle m + 2 to m + 2 + 17 (u + 1), with u the number of earlier updates whose windows are still open, at most seven. A lookup whose stage A falls in that window may see the entry before or after each pending write, and may see the table as a miss when any write or debug read of that table is pending, because a forced access takes the bank. When a lookup reads that bank in every cycle of the window, the access can only be forced, so exactly one of those lookups must see the table as a miss. Outside every window the entry is exact. The region table is exact, because a lookup accepted in cycle m - 1 or later sees the replacement of an update accepted in cycle m.
+A training write of an update accepted in cycle m is pending from cycle m + 2 to m + 2 + 17 (u + 1), with u the number of earlier updates whose windows are still open, at most seven. A lookup of kind 0 or 2 whose stage A falls in that window may see the entry before or after each pending write, and may see the table as a miss when any write or debug read of that table is pending, because a forced access takes the bank. The windows hold whatever the kinds of the lookups, because a direct call or a return can only let an access land earlier inside its window. A lookup of kind 1 or 3 reads no table, so it must miss in every table whatever the entries hold. When a lookup of kind 0 or 2 reads that bank in every cycle of the window, the access can only be forced, so exactly one of those lookups must see the table as a miss. When the bank is idle in every other cycle, the access never waits long enough to be forced, and none of them may miss. Outside every window the entry is exact. The region table is exact, because a lookup accepted in cycle m - 1 or later sees the replacement of an update accepted in cycle m.
 
 A commit adds a configuration version. A lookup may use any version from the one last known to be loaded to the newest committed, and versions never go back, so a lookup that mixes two configurations or uses a seed written after its commit fails. A version is known to be loaded when STATUS[0] reads clear after its commit. A core reset loads the last committed version. A fabric reset adds the reset configuration as a version, and it is taken as loaded when STATUS[0] reads clear more than 16 `hclk` cycles after the release, because the fabric commits it on its own.
 
@@ -65,9 +67,13 @@ Run            Checks                                                           
                fall), eight updates drained under continuous lookups, written        DR8 (bank rule)     allowed set
                entries and the region table through debug reads, hits from the
                trained entries, a retire with no slot in use changes nothing
-`force`        both threads look up one entry in every cycle, trained up to the      DR8 (bank rule)     exact
-               last table, while a training write and then a debug read of each
-               table is forced, and exactly one lookup sees that table as a miss
+`force`        both threads look up one entry in every cycle, trained up to the      DR8 (bank rule),    exact
+               last table, while a training write and then a debug read of each      kinds 1 and 3
+               table is forced, and exactly one lookup sees that table as a miss.
+               Then thread 1 returns from the same address between the lookups
+               of thread 0, a mispredict retired in a cycle of each thread
+               rewrites the entry and a debug read follows, and no lookup may
+               miss, while the returns miss in every trained table
 `repair`       mispredicts and flushes with a request of the repaired thread in      DR1, resolve        exact
                every cycle after each resolve, resolves of lookups still in flight
                for every kind, nested repairs, and a second resolve of a slot that
@@ -123,27 +129,46 @@ The bench is built with `verilator --binary --timing` over the files of `design.
 Results
 -------
 
-The figures below are from the RTL at six tagged tables (commit 2b2819b) and the bench of commit 21a9798, built with Verilator 5.046 by `signoff run signoff/itp.toml --only bench -j 2`, which fails on the `workload` run alone. Every other run also passes with `+seed=5 +verilator+rand+reset+2` and `+seed=9 +verilator+rand+reset+1`, which change the stimulus and start every flop and SRAM word random or at one.
+The figures below are from the RTL at six tagged tables (commit 94b67dd) and the bench of commit 9b2b206, built with Verilator 5.046 by `signoff run signoff/itp.toml --only bench -j 3`, in which every run passes. Every run of that build also passes with `+seed=5 +verilator+rand+reset+2` and with `+seed=9 +verilator+rand+reset+1`, which change the stimulus and start every flop and SRAM word random or at one.
 
 =============  ======  ===========  ======  ==================
 Run            Cycles  Lookups      Checks  Result
 =============  ======  ===========  ======  ==================
-`lookup`        7,666        5,037  37,508  pass
-`retire`        5,380        1,338  19,491  pass
-`force`         5,408        1,133  20,039  pass
-`repair`        5,738        2,883  21,550  pass
-`flush`         7,763        2,382  18,251  pass
-`exhaust`       2,682        1,305  10,402  pass
-`stall`         3,721        2,127  17,488  pass
-`ahb`           6,537        5,045  37,127  pass
-`debug`        19,463        2,493  57,484  pass
-`reset`        14,791        6,520  60,841  pass
-`workload`      8,546  not printed  42,773  fail, server window
+`lookup`        7,546        5,419  39,071  pass
+`retire`        5,380        1,338  19,488  pass
+`force`        11,602        2,673  43,616  pass
+`repair`        5,739        2,876  21,512  pass
+`flush`         7,763        2,382  18,248  pass
+`exhaust`       2,588        1,315  10,156  pass
+`stall`         3,717        2,127  17,438  pass
+`ahb`           6,695        6,069  42,407  pass
+`debug`        19,460        2,548  57,990  pass
+`reset`        14,783        6,583  61,973  pass
+`workload`      9,565        7,063  48,733  pass
 =============  ======  ===========  ======  ==================
 
-The call-heavy window gives 1.000 lookups per cycle and a latency of 4 cycles. The server window gives 0.975 lookups per cycle and fails, and with `+seed=5` and `+seed=9` it gives 0.937 and 0.989. The run stops at that check, so its cycle count is where it stopped. The run record Throughput under training gives the cause and the training rate up to which one lookup per cycle holds.
+The call-heavy window gives 1.000 lookups per cycle and a latency of 4 cycles. The server window gives 1.000 lookups per cycle at 0.414 training retires per cycle, with no cycle without a lookup and `retire_ready` never low under a retire. The same binary, run as `bench +verilator+seed+1 +test=workload +period_ns=1.25 +seed=N`, gives the server window below, and every one of these runs passes with 1.000 lookups per cycle and a latency of 4 cycles in the call-heavy window.
 
-The sign-off figures below are from seven tables and have not been measured at six. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passed at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e. The coverage and mutant checks need every run to pass, so neither can pass at six tables while the server window fails. `signoff run signoff/itp.toml --only coverage -j 2` on commit f92e9c9 ended with an error on the `workload` run after 1,122 s and gave no coverage figures.
+======  =================  ==========================
+Seed    Lookups per cycle  Training retires per cycle
+======  =================  ==========================
+1       1.000              0.414
+2       1.000              0.393
+3       1.000              0.416
+4       1.000              0.372
+5       1.000              0.401
+6       1.000              0.379
+7       1.000              0.403
+8       1.000              0.401
+9       1.000              0.391
+10      1.000              0.391
+11      1.000              0.395
+12      1.000              0.398
+======  =================  ==========================
+
+Seed 1 is the bench's default, which the sign-off check runs. The run record Throughput under training gives the earlier shortfall and its cause.
+
+The sign-off figures below are from seven tables and have not been measured at six. On commit 107f208, `signoff run signoff/itp.toml -j 4 --only bench,mutants` passed at seven tables with 1.3 s of simulation for all eleven runs. The coverage figures are the same on commits 374ec10 and f97159e. The coverage and mutant checks need every run to pass, and neither has been run at six tables since the server window passes. `signoff run signoff/itp.toml --only coverage -j 2` on commit f92e9c9 ended with an error on the then failing `workload` run after 1,122 s and gave no coverage figures.
 
 =============================  ============  =======
 Sign-off figure                Value         Commit
@@ -160,7 +185,9 @@ Two faults were found in the RTL against the specification and are fixed. A base
 
 Faults placed by hand in a copy of the RTL are caught: a debug read that is never forced takes 145 cycles under continuous lookups and fails the `retire` run, and one flipped bit of the checkpointed stack entry fails the `repair` run through a wrong index after a nested repair. The two mutants that survived on commit fdd6640 were applied the same way. A checkpoint stack bank that is written in every repair read cycle fails the `repair` run through a wrong index after the second resolve of one slot, and a forced write of table 3 that leaves `lookup_taken` low fails the `force` run with no miss in its window.
 
-Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run, whose lookups read the bank in every cycle, holds a forced access to exactly one miss. A debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen, and such a mutant survived the run at eight tables. The specification sets no retire rate, but one lookup per cycle holds only while the retire queue keeps pace with the retires. Measured at six tables, it holds up to 0.15 training retires per cycle, and the server window at 0.40 fails. The gate-level runs are left to the sign-off flow.
+Two faults of the rule for direct calls and returns were placed the same way in the RTL of commit 94b67dd and run with the bench of commit 9b2b206. Tables that take `stage_a_valid` as their lookup valid, so that kinds 1 and 3 read them, fail ten of the eleven runs on the metadata of a direct call or a return. The `retire` run passes, because its lookups are all indirect jumps. A write scheduler that takes `stage_a_valid`, so that a direct call or a return still holds its bank against training, fails the `force` run with one miss while a training write of table 6 waits between returns, and the `workload` run with 0.975 lookups per cycle in the server window. The other nine runs pass on it.
+
+Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run holds a forced access to exactly one miss, where its lookups read the bank in every cycle, and an access between returns to none. Outside the `force` run a debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen there. Such a mutant survived the run at eight tables, before the `force` run read entries between returns, and it has not been tried since. The specification sets no retire rate, but one lookup per cycle holds only while the retire queue keeps pace with the retires. The server window holds it at 0.372 to 0.416 training retires per cycle over the twelve seeds above. The rate above which it no longer holds has not been measured on the RTL of commit 94b67dd. The gate-level runs are left to the sign-off flow.
 
 Coverage
 ~~~~~~~~
