@@ -165,9 +165,35 @@ standard cells                     39,611      41,453         45,258         39,
 
 The seeds 5 and 9 were run with the bench binary of that build (`+test=workload +seed=5`). The rule costs 21 um2 of cells. It removes most correct retires' writes, but the mispredicts of the window (179 to 272 of them) still write the provider and allocate. Which of the remaining writes hold the queue was not measured. Combined with the bank buffers it may reach one lookup per cycle, at the bank buffers' area, which the outline does not leave. The `force` run would also need a new step with a retire that writes. The change was not taken.
 
+No table read for direct calls and returns
+------------------------------------------
+
+The fifth attempt, which was taken, removes the cause of item 2 above instead of draining faster. A direct call or a return takes nothing from the tables. Its prediction comes from the stack or is a miss, and its retire trains nothing. Yet each of these lookups read one bank of every table and held it against training writes. At commit 94b67dd only lookups of kinds 0 and 2 read the tables, and a lookup of kind 1 or 3 leaves both banks of every table free, so in the server mix (60% direct calls and returns) a training write finds its bank free in most cycles. A lookup of kind 1 or 3 now reads every table as a miss, so its metadata carries zero hit and useful bits, confidence zero and provider 0, which its retire never uses. The specification's sections Prediction, Metadata and Scheduling of training writes give the rule, and the design review's findings TR1 to TR6 on the change were taken into the specification, the interface specification, the integration notes and the reference model.
+
+A probe in a scratch clone, with the model changed only to let kinds 1 and 3 miss, passed every run and read 1.000 on the server window. The reference model of commit 9b2b206 then holds kinds 1 and 3 to a miss in every table, and the `force` run gained steps in which returns of the other thread leave the bank idle in every other cycle, so that a training write and a debug read must go ahead unforced and no lookup may see a miss. The bench (`signoff run signoff/itp.toml --only bench -j 3` on RTL 94b67dd with the bench of 9b2b206, 1,279 s) passed all eleven runs:
+
+=================================  ===========  ===============  ===================
+Figure                             Commit       No write on a    No table read for
+                                   2b2819b      settled entry    kinds 1 and 3
+=================================  ===========  ===============  ===================
+`lookups_per_cycle` (call-heavy)   1.000        1.000            1.000
+`max_latency_cycles`               4            4                4
+server window, bench seed          0.975        0.994            1.000
+server window, `+seed=5`           0.937        0.999            1.000
+server window, `+seed=9`           0.989        0.995            1.000
+synthesised area, macros included  15,638.3     15,659.1         15,649.2
+=================================  ===========  ===============  ===================
+
+The server window printed::
+
+    window of 2000 cycles after 500 of warm-up from 60 slots in use: 2000 lookups, 2000 retires
+    (1.000 per cycle), 829 of kinds 0 and 2 (0.414 per cycle, 271 mispredicted), retire_ready low
+    under a retire in 0 cycles, 0 cycles without a lookup, 0 of them at the slot limit
+    FIGURE lookups_per_cycle_indirect 1.000
+
+Seeds 1 to 12 all gave 1.000, at 0.372 to 0.416 training retires per cycle (verification plan, section Results). Two faults applied to scratch copies of the RTL were caught: with kinds 1 and 3 reading the tables again ten of the eleven runs failed on their metadata, and with the write scheduler still holding the bank for them the `force` run failed in its new step and the workload run fell back to 0.975. The synthesised area is 13.3 um2 above that of 79b14ae, and the floorplan keeps the outline of 03563b0 at 55.5%.
+
 Open items
 ----------
 
-The base table takes every training write of the server mix, and even a buffer for each of its banks leaves the window at 0.990. Leaving out the writes of settled entries, a change of the training rule, reached 0.994 on the bench seed. What remains is to drain the remaining writes faster within the outline.
-
-The server window fails at six tables, so the `workload` run and the sign-off bench check fail until the RTL drains training writes faster than the retires that train arrive. The coverage and mutant checks need every run to pass, so they cannot pass either. Coverage was run (`signoff run signoff/itp.toml --only coverage -j 2 --out build/signoff-coverage6`) and ended with an error on the `workload` run, with no figures. Mutants were not run. The sweep was not repeated at five, seven or eight tables. The cause was read from the RTL and confirmed by the scratch probe. Four RTL changes were tried and not taken: skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990) and no write on a settled entry (0.994, the `force` run broken).
+The training rate above which one lookup per cycle stops holding was not measured on the RTL of 94b67dd. A mix of indirect jumps and calls only still has every lookup read one bank of every table, and its queue drains about one update every two cycles as before. The sweep was not repeated at five, seven or eight tables.

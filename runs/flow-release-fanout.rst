@@ -1,0 +1,61 @@
+Release run with unit reset copies, free banks for training and fan-out trees
+==============================================================================
+
+The release run of commit 03563b0 (runs/flow-release-keep.rst) ended at -45.9 ps of setup at SS, on a path from the single core reset register through twenty slew buffers in series. Its server-mix window read 0.975 lookups per cycle. This run takes four changes:
+
+=========  ==================================================================================================
+Commit     Change
+=========  ==================================================================================================
+79b14ae    Each unit takes a kept register copy of the core reset (16 copies), and `pred_valid` is gated by the
+           ready reset. Synthesis: 39,290 cells, 15,635.9 um2 with the macros.
+9a905f0    The ECO stage's setup repair removes no buffer, and the nets that still break the slew or
+           capacitance limit on the extraction after the repair lose their wires.
+94b67dd    Lookups of kinds 1 and 3 read no table, so a direct call or a return leaves every bank free for
+           training writes (runs/throughput.rst, fifth attempt).
+862602e    The placement stage sets a fan-out limit of 24 ahead of its electrical repair.
+=========  ==================================================================================================
+
+Serial buffer chains
+--------------------
+
+A clone of 9a905f0 (reset copies only) read +20.3 ps at the clock tree (total 0), against -12.3 ps at 03563b0, and -144.7 ps at global routing. A clone of 94b67dd then read -58.7 ps at placement and -155.6 ps at the clock tree (total -37,724.6 ps), with every SRAM address of every table failing. Its worst path, timed on `clock_tree.odb` with placement parasitics, ran from the retire queue's head pointer through 37 buffers in series, each driving one load and the next buffer::
+
+   u_retire.head[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)        536.3
+   load_slew13201/Y (BUFx6f_ASAP7_75t_SL)                       560.6
+   ...  35 more BUFx12f_ASAP7_75t_SL, 16 to 22 ps each
+   load_slew13140/Y (BUFx12f_ASAP7_75t_SL)                     1156.2
+   ...
+   tables[0].u_table.u_bank_1.u_sram/addr_in[0] (fakeram_256x64)  1676.2
+   slack (VIOLATED)                                            -178.3
+
+This is the pattern of the stack pointer at 1c2af35 and of the core reset at 03563b0: `repair_design` mends the slew of a high-fan-out net by buffers along its Steiner tree, and on a net spread over the die those form a chain. Counted on the placed databases, with a buffer's depth being the number of buffers from the first non-buffer driver:
+
+==========================================  ==============  =============  ==============
+Placed database                             Longest chain   Buffers at     Buffers at
+                                                            depth 8 or     depth 15 or
+                                                            more           more
+==========================================  ==============  =============  ==============
+03563b0 release run                         31              448            179
+94b67dd clone                               42              389            158
+03563b0 trial with a fan-out limit of 24    9               44             0
+862602e release run                         9               14             0
+==========================================  ==============  =============  ==============
+
+The fan-out limit makes `repair_design` build a tree on every net of more than 24 loads before it mends slew. The two clones were stopped before detailed routing.
+
+Release run
+-----------
+
+`make finish THREADS=14 CPUS=0-13` ran in a clean clone of commit 862602e:
+
+==============  ===========  ===========  ===========  ============  ==========================================
+Stage           Time         Setup (ps)   Hold (ps)    Instances     Notes
+==============  ===========  ===========  ===========  ============  ==========================================
+synthesis       60 s                                   39,609 cells  15,649.2 um2 with the macros
+floorplan       18 s                                                 core 135.648 x 205.2 um, 55.5%
+global place    218 s
+placement       129 s        +19.5        not timed    41,799        longest buffer chain 9
+clock tree      1,004 s      +6.6         +8.0         45,135        2,152 hold buffers
+shift hold      46 s                      -32.0, +8.0                191 hold buffers in mode shift
+global route    708 s        -34.2        +0.5         46,274        347 hold buffers, no overflow
+==============  ===========  ===========  ===========  ============  ==========================================
