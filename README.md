@@ -79,7 +79,7 @@ The floorplan, scan, four-state and SLVT checks have negative cases that CI runs
 
 ## RTL freeze
 
-The RTL is frozen at commit 03563b0 (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. That commit gave the key unit four kept copies of the stack pointer for the stack reads, because the worst setup path of the release run of 1c2af35 ran from the single stack pointer register through about 630 ps of serial buffers (runs/flow-release-eco.rst); the bench gives the same figures before and after it (CI on a clean clone of 03563b0: 14 of 15 bench items passed, the server-mix window failing at 0.975 as before). Before that, the RTL changed after the seven-table freeze at commit fdd6640 for two reports: the release run of bd28596 routed 49,668 instances, 3.5% over the planned 48,000 (runs/sizing.rst), and its clock tree report showed `retire_ready` leaving through the core reset's buffer tree 52.6 ps late. At the freeze the floorplan takes 4,891.0 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros, so at 56% the core is 135.648 um by 205.2 um and the die 139.968 um by 209.52 um (29,326 um2), as before the copies.
+The RTL is frozen at commit 94b67dd (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. Two changes came after the freeze at 03563b0. Commit 79b14ae gives each unit a kept register copy of the core reset, because the worst setup path of the release run of 03563b0 ran from the single reset register through twenty slew buffers in series (runs/flow-release-keep.rst). Commit 94b67dd lets only indirect jumps and calls read the tables, so that direct calls and returns leave every bank free for training writes, which lifts the server-mix window from 0.975 to 1.000 lookups per cycle (runs/throughput.rst). The reference model of commit 9b2b206 follows the changed specification, and the design review's findings on both commits are in the design review document. At the freeze the floorplan takes 4,894.9 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros, so at 56% the core stays 135.648 um by 205.2 um and the die 139.968 um by 209.52 um (29,326 um2).
 
 ## Contents
 
@@ -98,9 +98,8 @@ The RTL is frozen at commit 03563b0 (`rtl/`, `models/` and `itp_pkg`'s six tagge
 
 ## Open work
 
-- Throughput on the server mix: the retire queue drains about one training update every two cycles while every cycle has a lookup, so above 0.15 training retires per cycle the slots fill and fetch stalls (0.975 lookups per cycle on the server mix). Four changes were tried and not taken (runs/throughput.rst): skipping writes that change no entry (0.998, four runs broken), a write buffer per table (0.971), a write buffer per bank (0.990, 660 um2 of cells over the outline) and no provider write on a settled entry (0.994, the `force` run broken).
-- Setup after the ECO: the release run of commit 1c2af35 (runs/flow-release-eco.rst) repaired a short first route's extraction to +2.2 ps, and its second route, from new guides, read -71.3 ps at SS through the stack pointer's serial buffer chain. Commit 03563b0 gives the key unit four copies of the stack pointer (the key units then read +26.4 ps and +20.3 ps at the clock tree), and the ECO stage now repairs on the extraction of the whole route and keeps every wire that the repair does not need to change (runs/flow-release-keep.rst).
-- Global-route estimate: the global-route stage's repair ended at +10.2 ps and its last global route read -53.5 ps; repeated rounds of repair and global routing moved by about 50 ps either way without converging (-53.5, -10.0, -59.7 ps). Serial slew-buffer chains on high-fan-out nets remain on the worst paths; a fan-out limit in placement gave +14.4 ps at the clock tree in a trial and has not been judged after routing.
-- Run time: detailed routing takes about 2 h 40 min on eight threads and the ECO stage's route about an hour; with the sign-off the chain takes most of a working session, so `make signoff` has to start early.
+- Serial buffer chains: the electrical repair at placement strung the loads of high-fan-out nets on chains of up to 42 buffers, which gave the worst paths of three release runs (the stack pointer, the core reset and the retire queue's head pointer). A fan-out limit of 24 at placement (commit 862602e) leaves no chain longer than 9 (runs/flow-release-fanout.rst).
+- Global-route estimate: the global-route stage's repair ends near +4 ps and its last global route reads 30 to 140 ps worse, so the repair that counts is the ECO stage's on the extraction of the detailed route.
+- Training rate: one lookup per cycle holds on the server mix (0.37 to 0.42 training retires per cycle on twelve seeds), but the rate above which it stops holding was not measured on the RTL of 94b67dd. A mix of indirect branches only still drains about one update every two cycles.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
