@@ -188,6 +188,8 @@ eco              10 ps      10 ps     repair in the ECO stage, on the         Le
 
 `repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
 
+At placement `repair_design` runs with a fan-out limit of 24, so that a net of more loads gets a buffer tree before its slew is mended. Without the limit it buffered such nets along their Steiner trees, and on nets spread over the die those buffers formed serial chains of up to 42 cells, each driving one load and the next buffer. Such chains gave the worst setup paths of three release runs (the stack pointer at 1c2af35, the core reset at 03563b0 and the retire queue's head pointer at 94b67dd, -178 ps at the clock tree). With the limit the longest chain is 9 buffers (release run of 862602e). The ECO stage's setup repair removes no buffer, because in the release run of 03563b0 it removed the port buffer of `scan_in[4]`. After its repair, the ECO stage also removes the wires of every net that still breaks the slew or capacitance limit on the extraction, since `repair_design` judges a net by its own wire estimate and leaves a net whose route wanders far from its pins as it found it.
+
 Settings that no stage reads
 ----------------------------
 
