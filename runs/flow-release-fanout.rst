@@ -59,3 +59,32 @@ clock tree      1,004 s      +6.6         +8.0         45,135        2,152 hold 
 shift hold      46 s                      -32.0, +8.0                191 hold buffers in mode shift
 global route    708 s        -34.2        +0.5         46,274        347 hold buffers, no overflow
 ==============  ===========  ===========  ===========  ============  ==========================================
+
+Detailed routing ran six passes in 4,815 s on 14 threads and left no fault:
+
+=====  =================  ==========
+Pass   Faults after it    Time
+=====  =================  ==========
+0      18,605             13.9 min
+1      4,444              19.2 min
+2      3,859              18.2 min
+3      200                15.3 min
+4      37                 8.6 min
+5      0                  2.9 min
+=====  =================  ==========
+
+The OpenRCX extraction took 85 s.
+
+ECO stage
+---------
+
+The ECO stage read the extraction and repaired it::
+
+   before the eco
+   worst slack max -40.24
+   worst slack min -12.62
+   after the repair
+   worst slack max 10.13
+   worst slack min 10.00
+
+`repair_design` mended 146 slew and 6 capacitance violations (77 buffers, 28 cells resized), `repair_timing -setup` worked on 94 endpoints without removing a buffer (1 buffer inserted, 25 cells resized, 2 pin swaps), and `repair_timing -hold` put 238 hold buffers on 282 endpoints. After the repair 54 nets still broke the slew or capacitance limit on the extraction, and their wires were removed with those of the changed nets, 778 nets in all.
