@@ -88,3 +88,26 @@ The ECO stage read the extraction and repaired it::
    worst slack min 10.00
 
 `repair_design` mended 146 slew and 6 capacitance violations (77 buffers, 28 cells resized), `repair_timing -setup` worked on 94 endpoints without removing a buffer (1 buffer inserted, 25 cells resized, 2 pin swaps), and `repair_timing -hold` put 238 hold buffers on 282 endpoints. After the repair 54 nets still broke the slew or capacitance limit on the extraction, and their wires were removed with those of the changed nets, 778 nets in all.
+
+The route of the changed nets ended without a fault in eight passes and 63.2 minutes (4,920, 712, 607, 18, 8, 5, 5 and 0 faults), with no DRT-1231. The ECO stage took 4,112 s in all.
+
+Timing after the ECO route
+--------------------------
+
+The finish stage read -20.4 ps at SS on the extraction of the ECO route (total -88.7 ps, 13 endpoints, 46,590 instances), where the repair had left +10.1 ps. `signoff run signoff/itp.toml --only slack,clocks,electrical,routing -D stage=eco` on the same database gave the same setup figure, +5.9 ps of hold, clocks 13 of 13 and routing 6 of 6:
+
+========================  =================  =================  ===================
+Figure                    Release run of     Release run of     Release run of
+                          1c2af35            03563b0            862602e
+========================  =================  =================  ===================
+setup at SS               -71.3 ps           -45.9 ps           -20.4 ps
+setup, total              -1,599.4 ps        -156.7 ps          -88.7 ps
+failing endpoints         not counted        8                  13
+hold                      -6.4 ps            +9.1 ps            +5.9 ps
+slew pins at SS           not counted        101                28
+capacitance pins          not counted        5                  0
+scan_in port buffers      passed             one missing        passed
+instances                 48,336             47,230             46,590
+========================  =================  =================  ===================
+
+The worst path now runs through logic, not buffers in series. It starts at `table_index[62]`, passes about 25 levels of logic and five fan-out buffers of the key unit's history loop, and ends at `index_fold[54]`, which is clocked through the history clock gate. The 28 slew pins are all at SS, the worst on the scan-enable pins of the prediction queue's entry clock gates (375.6 ps against 320 ps). Neither was traced further in this run.
