@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Run 35 gives the finish stage's setup on the extraction of the ECO route, with the sign-off's hold at FF from `signoff run --only slack`.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Runs 35 and 42 give the finish stage's setup on the extraction of the ECO route, with the sign-off's hold from `signoff run --only slack`. Runs 36 to 38 were stopped before detailed routing.
 
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC         Instances    Record
@@ -41,6 +41,13 @@ Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Ho
 33   03563b0 (clean checkout)      6       global route  -53.5     -1,113.7   +2.9       0           not routed  46,860       runs/flow-release-keep.rst
 34   926d458, clone of 03563b0     6       ECO repair    -3.3      not read   +10.0      0           not routed  not counted  runs/flow-release-keep.rst
 35   926d458, clone of 03563b0     6       finish        -45.9     -156.7     +9.1       0           0           47,230       runs/flow-release-keep.rst
+36   9a905f0 (clean checkout)      6       clock tree    +20.3     0          not read   0           not routed  45,310       runs/flow-release-fanout.rst
+37   9a905f0 (clean checkout)      6       global route  -144.7    -11,092.7  not read   0           not routed  47,019       runs/flow-release-fanout.rst
+38   94b67dd (clean checkout)      6       clock tree    -155.6    -37,724.6  not read   not routed  not routed  45,698       runs/flow-release-fanout.rst
+39   862602e (clean checkout)      6       clock tree    +6.6      0          +8.0       0           not routed  45,135       runs/flow-release-fanout.rst
+40   862602e (clean checkout)      6       global route  -34.2     -588.0     +0.5       0           not routed  46,274       runs/flow-release-fanout.rst
+41   862602e (clean checkout)      6       ECO repair    +10.1     not read   +10.0      0           not routed  not counted  runs/flow-release-fanout.rst
+42   862602e (clean checkout)      6       finish        -20.4     -88.7      +5.9       0           0           46,590       runs/flow-release-fanout.rst
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).
