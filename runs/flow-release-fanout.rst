@@ -111,3 +111,8 @@ instances                 48,336             47,230             46,590
 ========================  =================  =================  ===================
 
 The worst path now runs through logic, not buffers in series. It starts at `table_index[62]`, passes about 25 levels of logic and five fan-out buffers of the key unit's history loop, and ends at `index_fold[54]`, which is clocked through the history clock gate. The 28 slew pins are all at SS, the worst on the scan-enable pins of the prediction queue's entry clock gates (375.6 ps against 320 ps). Neither was traced further in this run.
+
+Sign-off
+--------
+
+The clone was brought to commit 5cc351d, which adds the reference model of 9b2b206, documents and the pending rows of the figures above, and `make signoff THREADS=14 CPUS=0-13` went on from there with every stage up to date. The full sign-off started at 20:42 and was stopped at the end of the session before it ended, while the gate-level benches were still compiling. By then 21 checks had passed (placement, size, structure, design, grid, crossings, equiv, parasitics, corners, lvs, macros, bench, constrained, exceptions, clocks, sdc, coverage, routing, rtl, drc and mutants), and slack and electrical were open with every failed item on the pending list. Gatesim, power, IR, antenna, frozen, levels, goals, faults, rebuilt and record had not reported, so the run gives no verdict and did not write `runs/signoff.csv`. The project's own routed-block checks and the views were not run.

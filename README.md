@@ -4,45 +4,40 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-The picture is the finished block of the release run of 03563b0 (runs/flow-release-keep.rst).
+The picture is the finished block of the release run of 862602e (runs/flow-release-fanout.rst).
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. `make signoff` ran in a clean clone of commit fef85a3, brought to 73fcad4 during the run (the later commits change the finish stage's input back to the routed database, documents and `signoff/pending` only), and routed the six-table block to a GDS with no routing fault (runs/flow-release-six.rst). Its first sign-off run found the power, IR and goals checks without figures and ended in SIGNOFF FAIL, and the second, with their rows added, ended in SIGNOFF OPEN, with 17 checks passed and every failed item on the pending list. The misses stand in `signoff/pending`, each with its figure and cause: setup at SS after extraction (-53.8 ps), hold at FF (-8.7 ps in func, -9.3 ps in shift), 285 pins over the slew limit and 13 over the capacitance limit after extraction, the scan_out ports without a buffer, the clock-pin slew of one prediction queue leaf, and the workload run's server mix (0.975 lookups per cycle against 1.0), which also leaves the gate-level workload runs, coverage, mutants, power, IR and the bench goals without a pass. That run had no repair on the extraction. The ECO stage, which repairs on the extraction of a first route and then routes every net again, has since joined the chain, and its first release run (commit 1c2af35, runs/flow-release-eco.rst) closed setup and hold on the first route's extraction, but the second route read -71.3 ps at SS. Its sign-off ended in SIGNOFF FAIL with 17 checks passed: the clock-pin slew and the `scan_out` port buffers are fixed, so their pending rows had nothing under them, and a port path (`pred_target[15]`, -34.6 ps) had no row. `signoff/pending` carries that run's figures (section Open work). The next release run, of the RTL with four copies of the stack pointer (commit 03563b0) and an ECO stage that keeps the wires of every net its repair leaves alone, routed to the end without a fault and repaired the extraction from -57.7 ps to -3.3 ps of setup and from -7.5 ps to +10.0 ps of hold (runs/flow-release-keep.rst); its ECO route ended without a fault, and the finish stage read -45.9 ps of setup at SS on 8 endpoints (total -156.7 ps, against -1,599.4 ps at 1c2af35). The sign-off's slack, clocks, electrical and routing groups on that block (`signoff run --only`) passed clocks and routing, gave +9.1 ps of hold in both modes, and the full sign-off with `--record` on that block ended in SIGNOFF OPEN with 18 checks passed and every failed item on the pending list (runs/signoff.csv holds its figures). The targets table below still names the earlier release except where this paragraph gives a figure. The project's own correlation and stage checks miss their targets (section Sign-off).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. The current release run is `make finish THREADS=14 CPUS=0-13` in a clean clone of commit 862602e, which holds the frozen RTL of 94b67dd. The clone was then brought to commit 5cc351d, whose later commits change the reference model, documents and `signoff/pending` only, and `make signoff` went on from there with every stage up to date. It routed 46,590 instances with 16 macros to a GDS with no routing fault. After the ECO route the sign-off reads -20.4 ps of setup at SS on 13 endpoints (the release run of 03563b0 read -45.9 ps on 8, and that of 1c2af35 -71.3 ps), +5.9 ps of hold, and 28 pins over the slew limit at SS. The server mix now runs at 1.000 lookups per cycle, so the workload, coverage and mutant checks pass again. The full sign-off (`signoff run signoff/itp.toml -j 14 --record` inside `make signoff`) started at 20:42 and had not ended when the session had to stop, so it gives no verdict and `runs/signoff.csv` still holds the figures of the 03563b0 run. Before it was stopped, 21 checks had passed (placement, size, structure, design, grid, crossings, equiv, parasitics, corners, LVS, macros, bench, constrained, exceptions, clocks, sdc, coverage, routing, rtl, DRC and mutants), and slack and electrical were open with every failed item on the pending list. The gate-level runs were still compiling, and power, IR, antenna, frozen, levels, goals, faults, rebuilt and record had not reported. The project's own routed-block checks and the views were not run on this block.
 
 ## Targets and results
 
-Each figure names its run. The release run is `make signoff` in a clean clone of commit fef85a3 brought to 73fcad4. Figures before extraction are the flow's own timing at SS for setup and FF for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views.
+Each figure names its run. The release run is the run of 862602e above. Figures before extraction are the flow's own timing at SS for setup and FF for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, call-heavy mix | 1 lookup per cycle | 1.000 | sign-off bench, release run |
-| Throughput, server mix | 1 lookup per cycle | 0.975 (missed; one lookup per cycle holds up to 0.15 training retires per cycle) | sign-off bench, release run; runs/throughput.rst |
+| Throughput, server mix | 1 lookup per cycle | 1.000 (seeds 1 to 12, 0.37 to 0.42 training retires per cycle) | sign-off bench, release run; runs/throughput.rst |
 | Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run |
-| Core clock 800 MHz, setup at SS | slack not negative | -20.0 ps at global routing, -53.8 ps after extraction (187 endpoints) | release run, sign-off `slack` |
-| Hold, mode func | slack not negative | +2.2 ps at global routing, -8.7 ps at FF and -2.1 ps at TT after extraction | release run, sign-off `slack` |
-| Hold, mode shift | slack not negative | -9.3 ps at FF, met at SS and TT (was -183.8 ps at SS at seven tables) | release run, sign-off `slack` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 8 router passes | release run, sign-off `routing` |
-| Slew and capacitance limits | none over | 285 pins over the slew limit at SS, 13 over the capacitance limit | release run, sign-off `electrical` |
-| Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 135.3 ps on 6 of 7,764 pins; every port register within the limit | release run, sign-off `clocks` |
-| Clock insertion at SS | clk mean at most 400 ps, 5% to 95% within 40 ps, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 372.5 ps, 5% to 95% from 352.2 to 394.6 ps, hclk mean 375.6 ps, SRAMs 43 to 82 ps early at the tree | release run, global route and clock tree reports |
-| Placed instances | about 48,000 | 47,600 after routing (0.8% under) | release run |
-| Hand-off views | built and checked | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC; 30 checks passed | release run, `make views` |
+| Core clock 800 MHz, setup at SS | slack not negative | +6.6 ps at the clock tree, -34.2 ps at global routing, -20.4 ps after extraction (13 endpoints, -88.7 ps in all) | release run, sign-off `slack` |
+| Hold | slack not negative | +0.5 ps at global routing, +5.9 ps after extraction | release run, sign-off `slack` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 6 router passes and 8 passes of the ECO route | release run, sign-off `routing` |
+| Slew and capacitance limits | none over | 28 pins over the slew limit at SS, none at TT and FF, none over the capacitance limit | release run, sign-off `electrical` |
+| Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 13 of 13 clock items passed | release run, sign-off `clocks` |
+| Clock insertion at SS | clk mean at most 400 ps, 5% to 95% within 40 ps, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 362.0 ps, 5% to 95% from 343.2 to 382.0 ps, hclk mean 362.6 ps, SRAM target 50 ps before the registers' mean at the tree | release run, clock tree log |
+| Placed instances | about 48,000 | 46,590 after routing (2.9% under) | release run |
 | Die area | at most 29,508 um2 | 29,326 um2 (core 135.648 x 205.2 um) | release run, floorplan |
-| Utilization | 56% at the floorplan | 55.4% at the floorplan, 62.9% after routing | release run |
+| Utilization | 56% at the floorplan | 55.5% at the floorplan, 61.8% after routing | release run |
+| SLVT share | at most 32% of cells | 9.5% of the standard cells after routing | release run, final report |
 | DRC | clean | passed (the kit's deck) | release run, sign-off `drc` |
 | LVS | clean | passed (metal and vias traced to the cells' pins) | release run, sign-off `lvs` |
 | Equivalence of final and synthesized netlists | proved | proved (scan_en = 0) | release run, sign-off `equiv` |
-| Gate-level simulation | every run passes | 20 of 22 on the synthesized and final netlists; the two workload runs fail on the server mix | release run, sign-off `gatesim` |
-| Power | reported | not measured at six tables: the activity comes from the failing workload run (seven tables: 90.7 mW) | release run, sign-off `power` |
-| IR drop | at most 2% | not measured at six tables, for the same reason (seven tables: passed) | release run, sign-off `ir` |
-| SLVT share | at most 32% of cells | 11.0% of the standard cells after routing | release run, SLVT check |
-| Scan chains | 8, within 5% | 8 chains of 969 or 970 flops (7,759 scan flops) | release run, floorplan check |
-| Scan shift | every chain shifts | 8 of 8 chains of the routed netlist, 1,035 or 1,036 bits each | release run, scan shift check |
-| Coverage | 90% of lines and branches | not measured at six tables: the coverage run needs every run to pass (seven tables: 586 of 586 lines, 205 of 205 branches) | release run, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | not measured at six tables, for the same reason (seven tables: 30 of 30, 20 of 20) | release run, sign-off `mutants` |
-| correlation_rc | per-layer R and C within 10% | missed: M2 R 46.5% above OpenRCX | release run, `scripts/check_correlation_rc.py` |
-| correlation_paths | 1,000 worst path delays within 5% | missed: 157 beyond 5%, largest +56.9% | release run, `scripts/check_correlation_paths.py` |
-| stage_slack_cts | 200 worst endpoints within 30 ps | missed: 149 of 400 (setup and hold) beyond 30 ps | release run, `scripts/check_stage_slack.py` |
-| stage_new_failures | none | missed: 196 endpoints | release run, `scripts/check_stage_new_failures.py` |
+| Gate-level simulation | every run passes | not finished: the sign-off was stopped while the gate-level benches compiled | release run, sign-off `gatesim` |
+| Power | reported | not finished, for the same reason (seven tables: 90.7 mW) | release run, sign-off `power` |
+| IR drop | at most 2% | not finished, for the same reason | release run, sign-off `ir` |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | release run, sign-off `coverage`; CI on 040d759 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | release run, sign-off `mutants`; CI on 040d759 |
+| Scan chains | 8, within 5% | 8 chains of 976 or 977 flops (7,815 scan flops) on the placed design | CI on 040d759, floorplan check |
+| Hand-off views | built and checked | not built for this block | none |
+| correlation_rc, correlation_paths, stage_slack_cts, stage_new_failures | see section Sign-off | not run on this block; the pending list gives the figures of the six-table release block | none |
 
 ## Use
 
