@@ -6,7 +6,7 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 The picture is the finished block of the release run of 862602e (runs/flow-release-fanout.rst).
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. The current release run is `make finish THREADS=14 CPUS=0-13` in a clean clone of commit 862602e, which holds the frozen RTL of 94b67dd. The clone was then brought to commit 5cc351d, whose later commits change the reference model, documents and `signoff/pending` only, and `make signoff` went on from there with every stage up to date. It routed 46,590 instances with 16 macros to a GDS with no routing fault. After the ECO route the sign-off reads -20.4 ps of setup at SS on 13 endpoints (the release run of 03563b0 read -45.9 ps on 8, and that of 1c2af35 -71.3 ps), +5.9 ps of hold, and 28 pins over the slew limit at SS. The server mix now runs at 1.000 lookups per cycle, so the workload, coverage and mutant checks pass again. The full sign-off (`signoff run signoff/itp.toml -j 14 --record` inside `make signoff`) started at 20:42 and had not ended when the session had to stop, so it gives no verdict and `runs/signoff.csv` still holds the figures of the 03563b0 run. Before it was stopped, 21 checks had passed (placement, size, structure, design, grid, crossings, equiv, parasitics, corners, LVS, macros, bench, constrained, exceptions, clocks, sdc, coverage, routing, rtl, DRC and mutants), and slack and electrical were open with every failed item on the pending list. The gate-level runs were still compiling, and power, IR, antenna, frozen, levels, goals, faults, rebuilt and record had not reported. The project's own routed-block checks and the views were not run on this block.
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. The current release run is `make finish THREADS=14 CPUS=0-13` in a clean clone of commit 862602e, which holds the frozen RTL of 94b67dd. The clone was then brought to commit 5cc351d, whose later commits change the reference model, documents and `signoff/pending` only, and `make signoff` went on from there with every stage up to date. It routed 46,590 instances with 16 macros to a GDS with no routing fault. After the ECO route the sign-off reads -20.4 ps of setup at SS on 13 endpoints (the release run of 03563b0 read -45.9 ps on 8, and that of 1c2af35 -71.3 ps), +5.9 ps of hold, and 28 pins over the slew limit at SS. The server mix now runs at 1.000 lookups per cycle, so the workload, coverage and mutant checks pass again. The full sign-off (`signoff run signoff/itp.toml -j 14 --record` inside `make signoff`) ended in SIGNOFF OPEN with 25 checks passed, slack and electrical open with every failed item on the pending list, and its figures in `runs/signoff.csv`. The project's own routed-block checks that `make signoff` runs after it were stopped at the end of the session and give no result, and the views were not built.
 
 ## Targets and results
 
@@ -30,9 +30,9 @@ Each figure names its run. The release run is the run of 862602e above. Figures 
 | DRC | clean | passed (the kit's deck) | release run, sign-off `drc` |
 | LVS | clean | passed (metal and vias traced to the cells' pins) | release run, sign-off `lvs` |
 | Equivalence of final and synthesized netlists | proved | proved (scan_en = 0) | release run, sign-off `equiv` |
-| Gate-level simulation | every run passes | not finished: the sign-off was stopped while the gate-level benches compiled | release run, sign-off `gatesim` |
-| Power | reported | not finished, for the same reason (seven tables: 90.7 mW) | release run, sign-off `power` |
-| IR drop | at most 2% | not finished, for the same reason | release run, sign-off `ir` |
+| Gate-level simulation | every run passes | 22 of 22 items passed on the synthesized and final netlists | release run, sign-off `gatesim` |
+| Power | reported | 82.1 mW | release run, sign-off `power` |
+| IR drop | at most 2% | passed (static, 2 of 2 items) | release run, sign-off `ir` |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | release run, sign-off `coverage`; CI on 040d759 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | release run, sign-off `mutants`; CI on 040d759 |
 | Scan chains | 8, within 5% | 8 chains of 976 or 977 flops (7,815 scan flops) on the placed design | CI on 040d759, floorplan check |
