@@ -25,7 +25,7 @@ OPENROAD = $(PIN) openroad -no_init -exit -threads $(THREADS)
 COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 CONSTRAINTS = $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route extract eco finish signoff signoff-cases ci-flow clean-itp picture
+.PHONY: all tech synth floorplan global_place place clock_tree shift_hold global_route detail_route extract eco extract_eco second_eco finish signoff signoff-cases ci-flow clean-itp picture
 all: finish
 
 tech:
@@ -79,18 +79,29 @@ detail_route: global_route
 	  $(OPENROAD) flow/detail_route.tcl
 
 extract: detail_route
-	@$(STAGE) extract $(BUILD_DIR)/routed.spef "" flow/extract.tcl $(COMMON) $(BUILD_DIR)/routed.odb -- \
-	  $(OPENROAD) flow/extract.tcl
+	@$(STAGE) extract $(BUILD_DIR)/routed.spef "routed" flow/extract.tcl $(COMMON) $(BUILD_DIR)/routed.odb -- \
+	  env EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl
 
 # the last misses, repaired on the extraction of the route; the nets that the repair leaves alone keep their wires
 eco: extract
-	@$(STAGE) eco $(BUILD_DIR)/eco.odb "" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
+	@$(STAGE) eco $(BUILD_DIR)/eco.odb "routed eco" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
 	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef -- \
-	  $(OPENROAD) flow/eco.tcl
+	  env ECO_INPUT=routed ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl
 
-finish: eco
+# a second round on the extraction of the first round's route, whose changed nets gave back 30.5 ps of its repair
+# (release run of 862602e)
+extract_eco: eco
+	@$(STAGE) extract_eco $(BUILD_DIR)/eco.spef "eco" flow/extract.tcl $(COMMON) $(BUILD_DIR)/eco.odb -- \
+	  env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl
+
+second_eco: extract_eco
+	@$(STAGE) second_eco $(BUILD_DIR)/second_eco.odb "eco second_eco" flow/eco.tcl flow/reports.tcl $(COMMON) \
+	  $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
+	  env ECO_INPUT=eco ECO_OUTPUT=second_eco $(OPENROAD) flow/eco.tcl
+
+finish: second_eco
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/eco.odb -- \
+	  $(BUILD_DIR)/second_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
 	  $(PIN) flow/gds.sh $(BUILD_DIR)

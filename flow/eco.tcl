@@ -37,7 +37,10 @@ proc changed_nets {before_pins before} {
   return [dict keys $changed]
 }
 
-load_checkpoint routed $::tech(corners)
+# two rounds: the first on the detailed route, the second on the first round's route, each with the extraction of its input
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+load_checkpoint $input $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
@@ -45,7 +48,7 @@ read_sdc $::env(SDC_FUNC)
 # the route that follows then read 929,463 faults on the untouched wires
 estimate_parasitics -placement
 foreach corner $::tech(corners) {
-  read_spef -corner $corner $::build/routed.spef
+  read_spef -corner $corner $::build/$input.spef
 }
 puts "before the eco"
 report_worst_slack -max
@@ -90,6 +93,21 @@ foreach line [split $violators \n] {
   dict set detoured [$net getName] 1
 }
 puts "eco: [dict size $detoured] nets still over the slew or capacitance limit lose their wires"
+
+# a buffer or inverter that drives such a net with less than six times the unit drive takes the six-times cell of its
+# threshold voltage; the scan enables of three clock gates of the prediction queue, 120 um from the rest of their
+# net, stayed at 358 ps on a BUFx2 through this repair and its route (release run of 862602e)
+foreach name [dict keys $detoured] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(L|SL|R)$} $master match kind drive threshold] || $drive >= 6} continue
+    set stronger [expr {$kind eq "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$threshold
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    puts "eco: [$inst getName] from $master to $stronger"
+  }
+}
 
 # only new and resized cells move in legalisation
 remove_fillers
@@ -152,7 +170,7 @@ set_routing_layers -signal $bottom-$top
 set attempt 1
 while {[catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
   flush stdout
-  set source [open $::build/logs/eco.log]
+  set source [open $::build/logs/$output.log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
   close $source
   if {$attempt == 3 || ![llength $pins]} {
@@ -164,4 +182,4 @@ while {[catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 
   incr attempt
 }
 
-write_db $::build/eco.odb
+write_db $::build/$output.odb
