@@ -175,7 +175,7 @@ A thread accepted in cycle n can be accepted again in cycle n + 2, so each threa
 
 Three credits per thread cover the five cycles that a request holds its queue place, so one lookup per cycle is sustained with a registered `fetch_ready`, and no prediction is lost when `pred_ready` falls.
 
-Training takes bank cycles that lookups leave free. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 reads none, so a training write waits only for a cycle in which its bank is not read (see Scheduling of training writes). The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.4 per cycle). When training retires arrive faster than the queue drains, the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes.
+Training takes bank cycles that lookups leave free. A lookup of kind 0 or 2 reads one bank of every table, and a lookup of kind 1 or 3 reads none, so a training write waits only for a cycle in which its bank is not read (see Scheduling of training writes). The throughput goal is judged on the workload run's server mix of 30% indirect jumps, 25% direct calls, 10% indirect calls and 35% returns, in which 40% of the retires train (about 0.4 per cycle). When training retires arrive faster than the queue drains, the queue fills, `retire_ready` falls, the refused retires keep their slots, and a thread with 63 slots in use stops its fetch port. The verification plan gives the rates measured on both mixes. One lookup per cycle holds up to 0.35 training retires per cycle, the highest rate at which every 10,000-cycle window of the sweep in the run record Throughput under training held it. At the server mix's 0.40, one of its twelve windows lost one lookup.
 
 A repair occupies four cycles. The resolve is registered in the cycle after its acceptance (cycle 1), while both threads are not ready. The checkpoint is read in cycle 2, which has no lookup in stage A, and the key registers are restored at the end of cycle 3. The repaired thread is not ready in cycles 1 to 3, and the stack fold is recomputed in cycle 4, in which the thread can be accepted again. The other thread loses only cycle 1.
 

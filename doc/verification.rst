@@ -187,7 +187,7 @@ Faults placed by hand in a copy of the RTL are caught: a debug read that is neve
 
 Two faults of the rule for direct calls and returns were placed the same way in the RTL of commit 94b67dd and run with the bench of commit 9b2b206. Tables that take `stage_a_valid` as their lookup valid, so that kinds 1 and 3 read them, fail ten of the eleven runs on the metadata of a direct call or a return. The `retire` run passes, because its lookups are all indirect jumps. A write scheduler that takes `stage_a_valid`, so that a direct call or a return still holds its bank against training, fails the `force` run with one miss while a training write of table 6 waits between returns, and the `workload` run with 0.975 lookups per cycle in the server window. The other nine runs pass on it.
 
-Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run holds a forced access to exactly one miss, where its lookups read the bank in every cycle, and an access between returns to none. Outside the `force` run a debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen there. Such a mutant survived the run at eight tables, before the `force` run read entries between returns, and it has not been tried since. The specification sets no retire rate, but one lookup per cycle holds only while the retire queue keeps pace with the retires. The server window holds it at 0.372 to 0.416 training retires per cycle over the twelve seeds above. The rate above which it no longer holds has not been measured on the RTL of commit 94b67dd. The gate-level runs are left to the sign-off flow.
+Some behaviour is accepted more widely than the RTL implements it. Under random traffic a lookup whose bank may be taken by a forced write can show the table as a miss or as the entry before or after the write. Only the `force` run holds a forced access to exactly one miss, where its lookups read the bank in every cycle, and an access between returns to none. Outside the `force` run a debug read of an idle bank is only held to the 40-cycle bound, so a read that waits for its forced slot is not seen there. Such a mutant survived the run at eight tables, before the `force` run read entries between returns, and it has not been tried since. The specification requires no retire rate, but one lookup per cycle holds only while the retire queue keeps pace with the retires. The server window holds it at 0.372 to 0.416 training retires per cycle over the twelve seeds above. In windows of 10,000 cycles from the same start it held on every seed up to 0.35 training retires per cycle, while the server mix lost one lookup on seed 2 and none on seeds 1 and 3 to 12 (run record Throughput under training, section Training rate on the RTL of 94b67dd). The gate-level runs are left to the sign-off flow.
 
 Coverage
 ~~~~~~~~

@@ -193,7 +193,69 @@ The server window printed::
 
 Seeds 1 to 12 all gave 1.000, at 0.372 to 0.416 training retires per cycle (verification plan, section Results). Two faults applied to scratch copies of the RTL were caught: with kinds 1 and 3 reading the tables again ten of the eleven runs failed on their metadata, and with the write scheduler still holding the bank for them the `force` run failed in its new step and the workload run fell back to 0.975. The synthesised area is 13.3 um2 above that of 79b14ae, and the floorplan keeps the outline of 03563b0 at 55.5%.
 
+Training rate on the RTL of 94b67dd
+-----------------------------------
+
+The sweep was repeated on the RTL of commit 94b67dd with the bench of commit 9b2b206, in a scratch copy of the bench that was not committed. In that copy the workload run reads the server window's shares from `+jump_percent`, `+direct_call_percent` and `+indirect_call_percent`, with returns taking the rest, and the window length from `+window_cycles`, and prints the shares before the window. The run is otherwise the committed one, so every window starts after 500 cycles of warm-up from 60 slots in use per thread. The copy was built with `taskset -c 14 signoff run signoff/itp.toml --only bench -j 1` (15 of 15 items passed, 1,480 s), and each row was run from its binary for seeds 1, 2 and 3 as::
+
+    bench +verilator+seed+1 +test=workload +seed=N +jump_percent=J +direct_call_percent=D +indirect_call_percent=C +window_cycles=10000 +period_ns=1.25
+
+The server mix gives each of its 20 sites a kind by position, so every share moves in steps of 5%. Calls balance returns in every row except those whose indirect jumps take an odd multiple of 5%, where returns take 5% more than calls.
+
+The scratch bench was checked against the committed one. The committed bench, built the same way in a clone of commit 7629b16 (15 of 15 items passed, 1,900 s), gave 1.000 lookups per cycle on seeds 1 to 12 at 0.372 to 0.416 training retires per cycle. With the server mix's shares and the window left at 2,000 cycles, the scratch binary printed the same lines as the committed binary on all twelve seeds, apart from its line of shares and the simulator's closing report.
+
+Each row below is a window of 10,000 cycles, so 10,000 lookups is one per cycle. The training rate is the count of retires of kinds 0 and 2 over the window length, and a refused retire is a cycle in which `retire_ready` was low under a retire.
+
+==========================  ==================  ==========================  =====================
+Indirect jumps, direct      Training retires    Lookups in the window       Retires refused
+calls, indirect calls,      per cycle           (seeds 1, 2, 3)             (seeds 1, 2, 3)
+returns
+==========================  ==================  ==========================  =====================
+5%, 40%, 5%, 50%            0.097 to 0.104      10,000, 10,000, 10,000      0, 0, 0
+10%, 40%, 5%, 45%           0.147 to 0.153      10,000, 10,000, 10,000      0, 0, 0
+15%, 35%, 5%, 45%           0.198 to 0.209      10,000, 10,000, 10,000      0, 0, 0
+20%, 35%, 5%, 40%           0.244 to 0.257      10,000, 10,000, 10,000      0, 0, 0
+20%, 30%, 10%, 40%          0.294 to 0.309      10,000, 10,000, 10,000      0, 2, 0
+25%, 30%, 5%, 40%           0.297 to 0.312      10,000, 10,000, 10,000      0, 0, 0
+25%, 25%, 10%, 40%          0.350 to 0.354      10,000, 10,000, 10,000      0, 0, 0
+30%, 30%, 5%, 35%           0.343 to 0.356      10,000, 10,000, 10,000      0, 0, 0
+20%, 25%, 15%, 40%          0.351 to 0.357      10,000, 10,000, 10,000      0, 0, 0
+30%, 25%, 10%, 35%          0.402 to 0.409      10,000, 9,999, 10,000       0, 4, 1
+35%, 25%, 5%, 35%           0.399 to 0.410      10,000, 10,000, 10,000      0, 0, 1
+25%, 20%, 15%, 40%          0.399 to 0.407      10,000, 10,000, 10,000      0, 1, 0
+20%, 20%, 20%, 40%          0.393 to 0.404      10,000, 10,000, 10,000      0, 2, 0
+35%, 20%, 10%, 35%          0.447 to 0.455      10,000, 10,000, 9,998       0, 0, 2
+40%, 25%, 5%, 30%           0.449 to 0.455      9,992, 9,997, 9,994         12, 7, 6
+30%, 20%, 15%, 35%          0.448 to 0.452      10,000, 9,999, 10,000       0, 4, 0
+40%, 20%, 10%, 30%          0.489 to 0.496      9,950, 9,986, 9,992         54, 14, 8
+45%, 15%, 10%, 30%          0.539 to 0.547      9,953, 9,856, 9,943         50, 144, 61
+50%, 15%, 10%, 25%          0.575 to 0.592      9,616, 9,843, 9,786         383, 157, 214
+55%, 10%, 10%, 25%          0.600 to 0.622      9,415, 9,288, 9,615         585, 712, 385
+60%, 10%, 10%, 20%          0.623 to 0.637      8,838, 9,059, 8,938         1,162, 941, 1,062
+65%, 5%, 10%, 20%           0.610 to 0.642      8,180, 8,124, 8,630         1,820, 1,876, 1,370
+70%, 5%, 10%, 15%           0.625 to 0.642      7,816, 7,765, 8,022         2,183, 2,235, 1,978
+75%, 0%, 10%, 15%           0.628 to 0.636      7,450, 7,517, 7,376         2,550, 2,483, 2,625
+80%, 0%, 10%, 10%           0.593 to 0.637      6,608, 6,935, 7,062         3,393, 3,064, 2,938
+90%, 0%, 5%, 5%             0.605 to 0.630      6,639, 6,346, 6,598         3,361, 3,653, 3,402
+100%, 0%, 0%, 0%            0.603 to 0.639      6,035, 6,291, 6,394         3,966, 3,708, 3,606
+==========================  ==================  ==========================  =====================
+
+Every window held 10,000 lookups up to 0.35 training retires per cycle, and the three rows with 35% indirect branches refused no retire. The row of 25% indirect jumps and 10% indirect calls was also run on seeds 4 to 12, and every one of them held 10,000 lookups with no retire refused, at 0.343 to 0.355 training retires per cycle. One lookup per cycle therefore held on every seed up to 0.35 training retires per cycle. Below that rate one window, at 0.307, refused two retires and still lost no lookup, because a thread that starts from 60 slots can absorb a few refused retires before it reaches 63.
+
+At 0.40, the rate of the server mix, 11 of the 12 windows held. The server mix lost one lookup on seed 2, which the run prints as 1.000 after rounding, so the bench's check failed::
+
+    window of 10000 cycles after 500 of warm-up from 60 slots in use: 9999 lookups, 9996 retires
+    (1.000 per cycle), 4017 of kinds 0 and 2 (0.402 per cycle, 975 mispredicted), retire_ready low
+    under a retire in 4 cycles, 1 cycles without a lookup, 1 of them at the slot limit
+    BENCH FAIL cycle 16546: 1.000 lookups per cycle on the server mix
+
+The server mix was also run on seeds 4 to 12, which held 10,000 lookups at 0.395 to 0.405 training retires per cycle with 0 to 3 retires refused. The sign-off bench's window of 2,000 cycles reads 1.000 on all twelve seeds, but over 10,000 cycles the server mix lies at the edge, with one lookup lost in 120,000.
+
+At 0.45 five of the nine windows lost 1 to 8 lookups, and from 0.49 on every window lost lookups, 8 to 144 of them up to 0.55. From 65% indirect branches on, the training rate stops rising and stays between 0.593 and 0.642 per cycle while the lookups fall, so the queue's drain rate caps it there. With indirect jumps only, every retire trains and the window gave 6,035 to 6,394 lookups. That drain is faster than the one update every two cycles estimated under Cause, because a cycle without a lookup leaves both banks of every table idle.
+
+On the RTL of commit a1ae2dc the first lookups were lost at 0.20 training retires per cycle, and 211 to 407 of them at 0.39. On the RTL of 94b67dd every row of that sweep up to 25% indirect jumps and 10% indirect calls holds every lookup, and the server mix's row loses one lookup on one seed.
+
 Open items
 ----------
 
-The training rate above which one lookup per cycle stops holding was not measured on the RTL of 94b67dd. A mix of indirect jumps and calls only still has every lookup read one bank of every table, and its queue drains about one update every two cycles as before. The sweep was not repeated at five, seven or eight tables.
+The sweep was not repeated at five, seven or eight tables. Windows longer than 10,000 cycles were not run, and most rows have three seeds only, so a rare loss below 0.40 training retires per cycle is not ruled out. The sign-off bench does not see the server mix's loss on seed 2, because its window is 2,000 cycles long. Which table and bank hold the queue above 0.40 was not measured on the RTL of 94b67dd.
