@@ -15,7 +15,7 @@ Each figure names its run. The release run is the run of 862602e above. Figures 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, call-heavy mix | 1 lookup per cycle | 1.000 | sign-off bench, release run |
-| Throughput, server mix | 1 lookup per cycle | 1.000 (seeds 1 to 12, 0.37 to 0.42 training retires per cycle) | sign-off bench, release run; runs/throughput.rst |
+| Throughput, server mix | 1 lookup per cycle | 1.000 in the 2,000-cycle window (seeds 1 to 12, 0.37 to 0.42 training retires per cycle); in 10,000-cycle windows 9,999 lookups on seed 2 and 10,000 on the other eleven | sign-off bench, release run; runs/throughput.rst |
 | Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run |
 | Core clock 800 MHz, setup at SS | slack not negative | +6.6 ps at the clock tree, -34.2 ps at global routing, -20.4 ps after extraction (13 endpoints, -88.7 ps in all) | release run, sign-off `slack` |
 | Hold | slack not negative | +0.5 ps at global routing, +5.9 ps after extraction | release run, sign-off `slack` |
@@ -95,6 +95,6 @@ The RTL is frozen at commit 94b67dd (`rtl/`, `models/` and `itp_pkg`'s six tagge
 
 - Serial buffer chains: the electrical repair at placement strung the loads of high-fan-out nets on chains of up to 42 buffers, which gave the worst paths of three release runs (the stack pointer, the core reset and the retire queue's head pointer). A fan-out limit of 24 at placement (commit 862602e) leaves no chain longer than 9 (runs/flow-release-fanout.rst).
 - Global-route estimate: the global-route stage's repair ends near +4 ps and its last global route reads 30 to 140 ps worse, so the repair that counts is the ECO stage's on the extraction of the detailed route.
-- Training rate: one lookup per cycle holds on the server mix (0.37 to 0.42 training retires per cycle on twelve seeds), but the rate above which it stops holding was not measured on the RTL of 94b67dd. A mix of indirect branches only still drains about one update every two cycles.
+- Training rate: the sign-off bench's server window of 2,000 cycles holds one lookup per cycle on twelve seeds (0.37 to 0.42 training retires per cycle). In windows of 10,000 cycles on the RTL of 94b67dd it held on every seed up to 0.35 training retires per cycle, and the server mix itself (0.40) lost one lookup on seed 2 of twelve (runs/throughput.rst, section "Training rate on the RTL of 94b67dd"). Above 0.45 the losses grow, and the retire queue caps training near 0.6 per cycle.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
