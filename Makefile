@@ -88,8 +88,9 @@ eco: extract
 	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef -- \
 	  env ECO_INPUT=routed ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl
 
-# a second round on the extraction of the first round's route, whose changed nets gave back 30.5 ps of its repair
-# (release run of 862602e)
+# a second round on the extraction of the first round's route; it is left out of finish, because in the release run of
+# 862602e it repaired to +10.5 ps and its route of 158 nets ended 1.9 ps below the first round, since the repair
+# times every net that it touches on the placement estimate
 extract_eco: eco
 	@$(STAGE) extract_eco $(BUILD_DIR)/eco.spef "eco" flow/extract.tcl $(COMMON) $(BUILD_DIR)/eco.odb -- \
 	  env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl
@@ -99,9 +100,9 @@ second_eco: extract_eco
 	  $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
 	  env ECO_INPUT=eco ECO_OUTPUT=second_eco $(OPENROAD) flow/eco.tcl
 
-finish: second_eco
+finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/second_eco.odb -- \
+	  $(BUILD_DIR)/eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(BUILD_DIR)/final.gds "" flow/gds.sh $(TECH_DIR)/tech.tcl $(BUILD_DIR)/final.def -- \
 	  $(PIN) flow/gds.sh $(BUILD_DIR)
