@@ -183,12 +183,15 @@ clock tree       20 ps      8 ps      repair after the tree, and hold repair  Ab
 route            10 ps      10 ps     repair at global routing                Left for the extraction against the estimate, which the ECO
                                                                               stage repairs on. The figure is general practice.
 eco              10 ps      10 ps     repair in the ECO stage, on the         Left for the route of the changed nets, which keeps every
-                                      extraction of the detailed route        other wire.
+                                      extraction of the detailed route        other wire. The route gave back 30 ps in the release run of
+                                                                              862602e, which the estimate of the touched nets hides (above).
 ===============  =========  ========  ======================================  ===============================================================
 
 `repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
 
-At placement `repair_design` runs with a fan-out limit of 24, so that a net of more loads gets a buffer tree before its slew is mended. Without the limit it buffered such nets along their Steiner trees, and on nets spread over the die those buffers formed serial chains of up to 42 cells, each driving one load and the next buffer. Such chains gave the worst setup paths of three release runs (the stack pointer at 1c2af35, the core reset at 03563b0 and the retire queue's head pointer at 94b67dd, -178 ps at the clock tree). With the limit the longest chain is 9 buffers (release run of 862602e). The ECO stage's setup repair removes no buffer, because in the release run of 03563b0 it removed the port buffer of `scan_in[4]`. After its repair, the ECO stage also removes the wires of every net that still breaks the slew or capacitance limit on the extraction, since `repair_design` judges a net by its own wire estimate and leaves a net whose route wanders far from its pins as it found it.
+At placement `repair_design` runs with a fan-out limit of 24, so that a net of more loads gets a buffer tree before its slew is mended. Without the limit it buffered such nets along their Steiner trees, and on nets spread over the die those buffers formed serial chains of up to 42 cells, each driving one load and the next buffer. Such chains gave the worst setup paths of three release runs (the stack pointer at 1c2af35, the core reset at 03563b0 and the retire queue's head pointer at 94b67dd, -178 ps at the clock tree). With the limit the longest chain is 9 buffers (release run of 862602e). The ECO stage's setup repair removes no buffer, because in the release run of 03563b0 it removed the port buffer of `scan_in[4]`. After its repair, the ECO stage also removes the wires of every net that still breaks the slew or capacitance limit on the extraction, since `repair_design` judges a net by its own wire estimate and leaves a net whose route wanders far from its pins as it found it. A buffer or inverter of less than six times the unit drive on such a net takes the six-times cell of its threshold voltage (`BUFx6f` or `INVx6`). In the release run of 862602e a `BUFx2` drove the scan enables of 21 flops beside it and of three clock gates of the prediction queue 120 um away, and their pins stayed at 358 ps on the extraction, were left alone by the repair and read 375.6 ps after the route.
+
+The ECO script can also run a second round on the extraction of the first round's route (`make extract_eco second_eco`), which `make finish` leaves out. In the release run of 862602e the first round repaired to +10.1 ps and its route of 798 changed nets read -20.0 ps at sign-off. The second round repaired that extraction to +10.5 ps and its route of 158 nets read -21.9 ps. The repair times every net that it touches on the placement estimate, and on 11 of the 14 nets of the worst path the extraction gives 12% to 46% more wire capacitance than that estimate, so the path reads +46.9 ps on the estimate and -21.9 ps extracted. A further round gains nothing until the repair sees the routed wires of the nets that it changes.
 
 Settings that no stage reads
 ----------------------------
