@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Runs 35 and 42 give the finish stage's setup on the extraction of the ECO route, with the sign-off's hold from `signoff run --only slack`. Runs 36 to 38 were stopped before detailed routing.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Runs 35 and 42 give the finish stage's setup on the extraction of the ECO route, with the sign-off's hold from `signoff run --only slack`. Runs 36 to 38 were stopped before detailed routing. Runs 43 and 44 give the ECO rounds' own timing after their repair, and runs 45 and 46 the finish stage's setup with the sign-off's hold from `signoff run --only slack`, for the second and the first round. Runs 47 and 48 are a scratch clone with the bank select taken off the hit path in `rtl/itp_table.sv`, not committed.
 
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC         Instances    Record
@@ -48,6 +48,12 @@ Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Ho
 40   862602e (clean checkout)      6       global route  -34.2     -588.0     +0.5       0           not routed  46,274       runs/flow-release-fanout.rst
 41   862602e (clean checkout)      6       ECO repair    +10.1     not read   +10.0      0           not routed  not counted  runs/flow-release-fanout.rst
 42   862602e (clean checkout)      6       finish        -20.4     -88.7      +5.9       0           0           46,590       runs/flow-release-fanout.rst
+43   7629b16, clone of 862602e     6       ECO repair    +10.1     not read   +10.0      0           not routed  not counted  runs/eco-two-rounds.rst
+44   7629b16, clone of 862602e     6       second ECO    +10.5     not read   +10.0      0           not routed  not counted  runs/eco-two-rounds.rst
+45   7629b16, clone of 862602e     6       finish        -21.9     -98.4      +9.0       0           0           46,652       runs/eco-two-rounds.rst
+46   72cb276, clone of 862602e     6       finish        -20.0     -60.5      +7.2       0           0           46,590       runs/eco-two-rounds.rst
+47   trial on 7629b16, RTL change  6       clock tree    +8.6      0          +8.0       not routed  not routed  45,550       runs/eco-two-rounds.rst
+48   trial on 7629b16, RTL change  6       global route  -16.9     -73.4      +3.8       0           not routed  47,013       runs/eco-two-rounds.rst
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).

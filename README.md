@@ -4,23 +4,23 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-The picture is the finished block of the release run of 862602e (runs/flow-release-fanout.rst).
+The picture is the finished block of the release run of 862602e with the ECO of 72cb276 (runs/eco-two-rounds.rst).
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. The current release run is `make finish THREADS=14 CPUS=0-13` in a clean clone of commit 862602e, which holds the frozen RTL of 94b67dd. The clone was then brought to commit 5cc351d, whose later commits change the reference model, documents and `signoff/pending` only, and `make signoff` went on from there with every stage up to date. It routed 46,590 instances with 16 macros to a GDS with no routing fault. After the ECO route the sign-off reads -20.4 ps of setup at SS on 13 endpoints (the release run of 03563b0 read -45.9 ps on 8, and that of 1c2af35 -71.3 ps), +5.9 ps of hold, and 28 pins over the slew limit at SS. The server mix now runs at 1.000 lookups per cycle, so the workload, coverage and mutant checks pass again. The full sign-off (`signoff run signoff/itp.toml -j 14 --record` inside `make signoff`) ended in SIGNOFF OPEN with 25 checks passed, slack and electrical open with every failed item on the pending list, and its figures in `runs/signoff.csv`. The project's own routed-block checks that `make signoff` runs after it were stopped at the end of the session and give no result, and the views were not built.
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The block is not signed off. The current release run is `make finish THREADS=14 CPUS=0-13` in a clean clone of commit 862602e, which holds the frozen RTL of 94b67dd. The clone was then taken to commit 7629b16, whose ECO stage gives weak drivers of nets still over the slew limit a six-times cell, where `make finish THREADS=12 CPUS=0-11` ran the ECO stage again, and then to 72cb276, where `make signoff THREADS=12 CPUS=0-11` ran the finish and the sign-off, each with every earlier stage up to date. Later commits change documents, runs and `signoff/pending` only. It routed 46,590 instances with 16 macros to a GDS with no routing fault. The sign-off reads -20.0 ps of setup at SS on 12 endpoints (-20.4 ps on 13 before this ECO, -45.9 ps at 03563b0 and -71.3 ps at 1c2af35), +7.2 ps of hold, and no pin over the slew or capacitance limit. The full sign-off (`signoff run signoff/itp.toml -j 12 --record` inside `make signoff`) ended in SIGNOFF OPEN with 26 checks passed and only slack open, its one failed item on the pending list, and its figures in `runs/signoff.csv`. A second ECO round on the extraction of the first round's route read -21.9 ps and is left out of `make finish` (runs/eco-two-rounds.rst).
 
 ## Targets and results
 
-Each figure names its run. The release run is the run of 862602e above. Figures before extraction are the flow's own timing at SS for setup and FF for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views.
+Each figure names its run. The release run is the run of 862602e with the ECO of 72cb276 above. Figures before extraction are the flow's own timing at SS for setup and FF for hold, with 5% derates, 40 ps setup uncertainty and the 10% derate of the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, call-heavy mix | 1 lookup per cycle | 1.000 | sign-off bench, release run |
 | Throughput, server mix | 1 lookup per cycle | 1.000 in the 2,000-cycle window (seeds 1 to 12, 0.37 to 0.42 training retires per cycle); in 10,000-cycle windows 9,999 lookups on seed 2 and 10,000 on the other eleven | sign-off bench, release run; runs/throughput.rst |
 | Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run |
-| Core clock 800 MHz, setup at SS | slack not negative | +6.6 ps at the clock tree, -34.2 ps at global routing, -20.4 ps after extraction (13 endpoints, -88.7 ps in all) | release run, sign-off `slack` |
-| Hold | slack not negative | +0.5 ps at global routing, +5.9 ps after extraction | release run, sign-off `slack` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 6 router passes and 8 passes of the ECO route | release run, sign-off `routing` |
-| Slew and capacitance limits | none over | 28 pins over the slew limit at SS, none at TT and FF, none over the capacitance limit | release run, sign-off `electrical` |
+| Core clock 800 MHz, setup at SS | slack not negative | +6.6 ps at the clock tree, -34.2 ps at global routing, -20.0 ps after extraction (12 endpoints, -60.5 ps in all) | release run, sign-off `slack` |
+| Hold | slack not negative | +0.5 ps at global routing, +7.2 ps after extraction | release run, sign-off `slack` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 6 router passes and 6 passes of the ECO route | release run, sign-off `routing` |
+| Slew and capacitance limits | none over | none over at any corner | release run, sign-off `electrical` |
 | Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 13 of 13 clock items passed | release run, sign-off `clocks` |
 | Clock insertion at SS | clk mean at most 400 ps, 5% to 95% within 40 ps, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 362.0 ps, 5% to 95% from 343.2 to 382.0 ps, hclk mean 362.6 ps, SRAM target 50 ps before the registers' mean at the tree | release run, clock tree log |
 | Placed instances | about 48,000 | 46,590 after routing (2.9% under) | release run |
@@ -33,11 +33,11 @@ Each figure names its run. The release run is the run of 862602e above. Figures 
 | Gate-level simulation | every run passes | 22 of 22 items passed on the synthesized and final netlists | release run, sign-off `gatesim` |
 | Power | reported | 82.1 mW | release run, sign-off `power` |
 | IR drop | at most 2% | passed (static, 2 of 2 items) | release run, sign-off `ir` |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | release run, sign-off `coverage`; CI on 040d759 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | release run, sign-off `mutants`; CI on 040d759 |
-| Scan chains | 8, within 5% | 8 chains of 976 or 977 flops (7,815 scan flops) on the placed design | CI on 040d759, floorplan check |
-| Hand-off views | built and checked | not built for this block | none |
-| correlation_rc, correlation_paths, stage_slack_cts, stage_new_failures | see section Sign-off | not run on this block; the pending list gives the figures of the six-table release block | none |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | release run, sign-off `coverage`; CI on 7629b16 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | release run, sign-off `mutants`; CI on 7629b16 |
+| Scan chains | 8, within 5% | 8 chains of 976 or 977 flops (7,815 scan flops), every chain shifting right through the routed netlist | release run, `make signoff`; CI on 7629b16 on the placed design |
+| Hand-off views | built and checked | built, every view checked (`make views`, each corner's model in a session of its own) | release run |
+| correlation_rc, correlation_paths, stage_slack_cts, stage_new_failures | see section Sign-off | all four fail: M2 R 46.7% over OpenRCX, 59 of 1,000 paths beyond 5%, 58 of 400 endpoints beyond 30 ps, 12 new failures (the setup misses); on the pending list | release run, `make signoff` |
 
 ## Use
 
@@ -46,6 +46,7 @@ Each figure names its run. The release run is the run of 862602e above. Figures 
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
 | `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
 | `make finish` | detailed routing to the end, its OpenRCX extraction, the ECO stage (repair on that extraction, then a route of the nets that the repair changed, every other net keeping its wires), the final database, netlist, DEF and SPEF, and the GDS |
+| `make second_eco` | a second ECO round on the extraction of the first round's route, which `make finish` leaves out (runs/eco-two-rounds.rst) |
 | `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
 | `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
 | `make signoff-cases` | the negative cases of the views and of the correlation and stage checks, which need the routed block |
@@ -95,6 +96,7 @@ The RTL is frozen at commit 94b67dd (`rtl/`, `models/` and `itp_pkg`'s six tagge
 
 - Serial buffer chains: the electrical repair at placement strung the loads of high-fan-out nets on chains of up to 42 buffers, which gave the worst paths of three release runs (the stack pointer, the core reset and the retire queue's head pointer). A fan-out limit of 24 at placement (commit 862602e) leaves no chain longer than 9 (runs/flow-release-fanout.rst).
 - Global-route estimate: the global-route stage's repair ends near +4 ps and its last global route reads 30 to 140 ps worse, so the repair that counts is the ECO stage's on the extraction of the detailed route.
+- Setup at SS (-20.0 ps on 12 endpoints): the worst path runs from the last table's bank select through its word multiplexers, the tag compare and the longest-match select into the key unit's folded history. The ECO repair times every net that it touches on the placement estimate, whose wire capacitance on that path is up to 46% under the extraction, so its gains do not survive the route, and a second round read -21.9 ps. A scratch clone that compares both banks' words before the bank select read -16.9 ps at global routing against -34.2 ps, with the top-level endpoints at -5.2 ps against -21.1 ps, and was not routed (runs/eco-two-rounds.rst). That RTL change, and an ECO repair that times touched nets on routed wire lengths, are the next attempts.
 - Training rate: the sign-off bench's server window of 2,000 cycles holds one lookup per cycle on twelve seeds (0.37 to 0.42 training retires per cycle). In windows of 10,000 cycles on the RTL of 94b67dd it held on every seed up to 0.35 training retires per cycle, and the server mix itself (0.40) lost one lookup on seed 2 of twelve (runs/throughput.rst, section "Training rate on the RTL of 94b67dd"). Above 0.45 the losses grow, and the retire queue caps training near 0.6 per cycle.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
 - The specification's planned cell count in the locked limits reads 96,000, twice the planned 48,000 instances.
