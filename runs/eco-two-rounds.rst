@@ -81,7 +81,7 @@ stage_slack_cts                          fail    58 of 400 endpoints beyond 30 p
 stage_new_failures                       fail    12 endpoints, the 12 setup misses
 =======================================  ======  ===========================================================
 
-The four failures stand on the pending list. `make views` then built the hand-off views from this database and the sign-off's SPEF, each corner's timing model in a session of its own, and every view check passed once the sign-off's report was written (a first check, run while the sign-off was still going, failed on the missing report). `make signoff-cases` ran the negative cases of the views and of the correlation and stage checks on this block.
+The four failures stand on the pending list. `make views` then built the hand-off views from this database and the sign-off's SPEF, each corner's timing model in a session of its own, and every view check passed once the sign-off's report was written (a first check, run while the sign-off was still going, failed on the missing report). `make signoff-cases` ran the negative cases of the views and of the correlation and stage checks on this block, and each check failed on its broken input as it must (7 of 7 view cases, correlation_rc, correlation_paths, and stage_slack_cts and stage_new_failures with 200 and 4,566 misses on the broken SPEF against 35 and 12 on the real one).
 
 Why the repair does not hold
 ----------------------------
