@@ -271,8 +271,17 @@ dict for {inst net} $sram_clocks {
 global_connect
 detailed_placement
 
-# setup and hold at both corners, with this stage's margins
+# the adjusted tree routed again, so that the repair times its own nets: the routes read above predate the buffers
+# ahead of the gates and the moved SRAM taps, and in the release run of bafcda7 the stage ended at +8.0 ps of hold
+# while its 1,468 nets changed since that route, timed on the placement estimate, read -26.6 ps
+global_route -resistance_aware
+read_routed_parasitics clock_tree
+
+# setup and hold at both corners, with this stage's margins; slew and capacitance first with the margins of the
+# global route, whose repair in that run buffered the stack entries' reset fan-out and moved their gate enables by
+# up to 139 ps
 set margins [dict get $::tech(margins) clock_tree]
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin [dict get $margins setup]
 repair_timing -hold -hold_margin [dict get $margins hold] -max_buffer_percent 30
 detailed_placement
@@ -281,6 +290,9 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# the parasitics that the next stages read are of the netlist that this stage writes
+global_route -resistance_aware
+read_routed_parasitics clock_tree
 write_db $::build/clock_tree.odb
 report_stage clock_tree
 foreach corner $::tech(corners) {

@@ -88,6 +88,12 @@ foreach inst [$block getInsts] {
 }
 puts "last fixes: [dict size $moved] new or resized cells, [dict size $changed] nets changed"
 
+# with nothing new the ECO's route stands as it is
+if {![dict size $moved]} {
+  write_db $::build/fixed.odb
+  exit
+}
+
 # only the new and resized cells move in legalisation
 remove_fillers
 set locked {}
