@@ -84,9 +84,10 @@ extract: detail_route
 
 # the last misses, repaired on the extraction of the route; the nets that the repair leaves alone keep their wires
 eco: extract
-	@$(STAGE) eco $(BUILD_DIR)/eco.odb "routed eco" flow/eco.tcl flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl \
-	  $(CONSTRAINTS) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef -- \
-	  env ECO_INPUT=routed ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(BUILD_DIR)/eco.odb "routed eco" flow/eco.tcl flow/route_changed.tcl flow/route_attempts.sh \
+	  flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef -- \
+	  env ECO_INPUT=routed ECO_OUTPUT=eco sh -c "$(OPENROAD) flow/eco.tcl && \
+	  flow/route_attempts.sh eco $(BUILD_DIR)/logs/eco.log $(OPENROAD)"
 
 # a second round on the extraction of the first round's route; it is left out of finish, because in the release run of
 # 862602e it repaired to +10.5 ps and its route of 158 nets ended 1.9 ps below the first round, since the repair
@@ -96,15 +97,18 @@ extract_eco: eco
 	  env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl
 
 second_eco: extract_eco
-	@$(STAGE) second_eco $(BUILD_DIR)/second_eco.odb "eco second_eco" flow/eco.tcl flow/reports.tcl $(COMMON) \
-	  $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
-	  env ECO_INPUT=eco ECO_OUTPUT=second_eco $(OPENROAD) flow/eco.tcl
+	@$(STAGE) second_eco $(BUILD_DIR)/second_eco.odb "eco second_eco" flow/eco.tcl flow/route_changed.tcl \
+	  flow/route_attempts.sh flow/reports.tcl $(COMMON) $(TECH_DIR)/margins.tcl $(CONSTRAINTS) $(BUILD_DIR)/eco.odb \
+	  $(BUILD_DIR)/eco.spef -- \
+	  env ECO_INPUT=eco ECO_OUTPUT=second_eco sh -c "$(OPENROAD) flow/eco.tcl && \
+	  flow/route_attempts.sh second_eco $(BUILD_DIR)/logs/second_eco.log $(OPENROAD)"
 
 # the last slew and port-buffer misses of the ECO's route, mended with buffers on its extraction
 fix: extract_eco
-	@$(STAGE) fix $(BUILD_DIR)/fixed.odb "" flow/last_fixes.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
-	  $(OPENROAD) flow/last_fixes.tcl
+	@$(STAGE) fix $(BUILD_DIR)/fixed.odb "" flow/last_fixes.tcl flow/route_changed.tcl flow/route_attempts.sh \
+	  flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
+	  sh -c "$(OPENROAD) flow/last_fixes.tcl && { [ ! -e $(BUILD_DIR)/fixed_unrouted.odb ] || \
+	  flow/route_attempts.sh fixed $(BUILD_DIR)/logs/fix.log $(OPENROAD); }"
 
 finish: fix
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \

@@ -151,40 +151,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# the router can stop on a pin of an untouched net that has lost its access point (DRT-1231); the wires of
-# that pin's net go as well, and the route starts again, at most three times; the pins come from this run's log
-proc remove_pin_wires {name} {
-  set slash [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-  set iterm NULL
-  if {$inst ne "NULL"} {
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco: no net on the pin $name, so no wires removed for it"
-    return
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: wires of [$net getName] removed for the pin $name"
-}
-
-set_routing_layers -signal $bottom-$top
-set attempt 1
-while {[catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
-  flush stdout
-  set source [open $::build/logs/$output.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed routing stopped on attempt $attempt: $message"
-  }
-  foreach {line name} $pins {
-    remove_pin_wires $name
-  }
-  incr attempt
-}
-
-write_db $::build/$output.odb
+# the route runs in sessions of its own (flow/route_changed.tcl)
+file delete -force $::build/${output}_pins.txt
+write_db $::build/${output}_unrouted.odb

@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
 puts "last fixes: [dict size $moved] new or resized cells, [dict size $changed] nets changed"
 
 # with nothing new the ECO's route stands as it is
+file delete -force $::build/fixed_unrouted.odb $::build/fixed_pins.txt
 if {![dict size $moved]} {
   write_db $::build/fixed.odb
   exit
@@ -132,27 +133,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# a pin that has lost its access point (DRT-1231) loses its net's wires too, and the route starts again, at most
-# three times, as in the ECO stage
-set_routing_layers -signal $bottom-$top
-set attempt 1
-while {[catch {detailed_route -output_drc $::build/reports/fix_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
-  flush stdout
-  set source [open $::build/logs/fix.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$attempt == 3 || ![llength $pins]} {
-    error "last fixes: detailed routing stopped on attempt $attempt: $message"
-  }
-  foreach {line name} $pins {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL" ||
-        [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    puts "last fixes: wires of [[$iterm getNet] getName] removed for the pin $name"
-  }
-  incr attempt
-}
-
-write_db $::build/fixed.odb
+# the route runs in sessions of its own (flow/route_changed.tcl)
+write_db $::build/fixed_unrouted.odb
