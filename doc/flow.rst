@@ -197,7 +197,11 @@ The ECO script can also run a second round on the extraction of the first round'
 
 In the release run of the frozen RTL (runs/release-stack-repair.rst) the ECO's setup repair, with the 30 ps allowance, reached +27.6 ps after its hold repair, and the finish stage read +7.1 ps on the extraction of its route, so that route gave back 20.5 ps.
 
-A fix stage (`flow/last_fixes.tcl`) follows the ECO stage on the extraction of the ECO's route. It puts a buffer of the port buffer's type after the driver of every net still over the slew or capacitance limit and a port buffer on every port that meets logic without one, repairs hold with the ECO's hold margin, and routes the nets of the new cells as the ECO stage does. In the release run it buffered the QN net of the one-times scan flop `u_retire.head_banks[5]` (seven SS pins at 347 ps against 320 ps) and put back the port buffer of `scan_in[4]`, which a repair before the global route had removed, and it added 19 hold buffers. Its slack after the changes is read on the session's own parasitics, because reading the extraction again puts the old routes back on the changed nets.
+The clock tree stage routes the tree globally again once its gate delays and SRAM taps are set, repairs on that route, and routes once more before it writes its database and parasitics, so that the next stages and the clock tree check read parasitics of the netlist that it saves. The global route stage repairs and routes in two rounds. In the release run of the stack repair one round had repaired to +10.6 ps and its own route read -54.6 ps. In the run of commit c3af454 (runs/release-repair-rounds.rst) the clock tree read -11.6 ps of setup and -3.4 ps of hold on its own route, the global route -11.9 ps, and the ECO stage repaired 265 endpoints against 367 before.
+
+The ECO and fix stages write their database before the route (`eco_unrouted.odb`, `fixed_unrouted.odb`), and `flow/route_attempts.sh` routes the changed nets from it in up to four sessions of `flow/route_changed.tcl`. The router can stop on a pin that has lost its access point (DRT-1231), and a route stopped that way leaves its partial work in the session, so every attempt starts from the written database, with the wires of each such pin's net removed.
+
+A fix stage (`flow/last_fixes.tcl`) follows the ECO stage on the extraction of the ECO's route. It puts a buffer of the port buffer's type after the driver of every net still over the slew or capacitance limit and a port buffer on every port that meets logic without one, repairs hold with the ECO's hold margin, and routes the nets of the new cells as the ECO stage does. With no new cell it keeps the ECO's route. In the release run it buffered the QN net of the one-times scan flop `u_retire.head_banks[5]` (seven SS pins at 347 ps against 320 ps) and put back the port buffer of `scan_in[4]`, which a repair before the global route had removed, and it added 19 hold buffers. Its slack after the changes is read on the session's own parasitics, because reading the extraction again puts the old routes back on the changed nets.
 
 Settings that no stage reads
 ----------------------------
