@@ -55,13 +55,14 @@ clock tree                      -11.6            -27.0            -3.39        4
 global route                    -11.9            -108.2           +2.19        44,795
 extraction of the route         -46.55           not read         -1.96        not counted
 ECO repair, on that extraction  +39.24           not read         +10.03       not counted
+ECO route, on its extraction    -52.84           not read         +8.04        not counted
 ==============================  ===============  ===============  ===========  ===========
 
 Setup is at SS and hold at FF, on each stage's own parasitics. The clock tree now reads its figures on its own last route, where the stage of bafcda7 read -0.4 ps and +8.0 ps on parasitics that predated its repair. The floorplan gave a core of 135.216 um by 203.04 um (height over width 1.502) in a die of 139.536 um by 207.36 um (28,934 um2).
 
 The clock tree's slew repair found 243 slew and 4 capacitance violations and its setup repair 1,101 endpoints under its margin, and it put in 2,138 hold buffers. The first round of the global route found 57 slew violations (187 in the run of bafcda7), 49 setup endpoints and 313 hold endpoints, and the second round 48, 19 and 51. The clock tree check now keeps every net of the stage's parasitics (40,911 kept, 0 changed since extraction, against 1,468 dropped before).
 
-Measured on this run before the ECO stage, with the same scratch scripts as above:
+Measured on this run with the same scratch scripts as above:
 
 ==================================================  ==================================  ==================================
 Figure                                              Release run of bafcda7              This run
@@ -70,6 +71,15 @@ clock tree to global route, 200 worst a side        48 setup, 108 hold beyond 30
 clock tree to detailed route extraction             101 setup, 66 hold beyond 30 ps     64 setup, 0 hold beyond 30 ps
 1,000 worst global route paths on that extraction   76 beyond 5%, largest +9.37%        156 beyond 5%, largest +19.86%
 ECO repair                                          367 setup endpoints                 265 setup endpoints
+clock tree to ECO route extraction                  82 setup, 90 hold beyond 30 ps      77 setup, 1 hold beyond 30 ps
+1,000 worst global route paths on that extraction   337 beyond 5%, largest +15.76%      121 beyond 5%, largest +19.17%
 ==================================================  ==================================  ==================================
 
-The hold half of stage_slack_cts is gone before the ECO stage. The setup half and correlation_paths are not mended. On the same netlist the global route's estimate is slower than the extraction on 156 of its 1,000 worst paths. Most of them start at `u_retire.head[2]` (43), `table_index[62]` (37), `checkpoint_thread` (32) and `table_index[53]` (30), long fan-outs across the macro columns. The estimate's resistance is 46% above OpenRCX on M2 and 14% on M3 (correlation_rc on the block of bafcda7), but its share in these paths was not measured. The largest, `pred_ready` into a clock gate of the prediction queue, reads 240.2 ps on the estimate and 200.4 ps on the extraction.
+The hold half of stage_slack_cts is gone before the ECO stage. On the ECO route's extraction the two checks' figures would be 78 of 400 endpoints (77 setup, 1 hold) and 121 of 1,000 paths, against 168 and 334 on the block of bafcda7, and still above the 58 and 59 listed for the block of 862602e. These are the flow's extraction and the flow's Liberty; the fix stage, the finish and the sign-off's SPEF were not timed this way. The setup half and correlation_paths are therefore not mended. On the same netlist the global route's estimate is slower than the extraction on 156 of its 1,000 worst paths. Most of them start at `u_retire.head[2]` (43), `table_index[62]` (37), `checkpoint_thread` (32) and `table_index[53]` (30), long fan-outs across the macro columns. The estimate's resistance is 46% above OpenRCX on M2 and 14% on M3 (correlation_rc on the block of bafcda7), but its share in these paths was not measured. The largest, `pred_ready` into a clock gate of the prediction queue, reads 240.2 ps on the estimate and 200.4 ps on the extraction.
+
+ECO stage
+---------
+
+The first ECO stage of this run (commit c3af454) repaired 265 endpoints to +39.24 ps and 254 hold endpoints. Its route of 825 changed nets stopped on `keys[1].u_key.stack[1428]$_DFF_P_/SE` without an access point (DRT-1231) at the start of its first pass, and again on `keys[0].u_key.stack[882]$_DFF_P_/SE` at 80% of the first pass of the second attempt, with 4,148 faults. The third attempt ran in the same session and ended all 16 passes on exactly 4,148 faults (1,950 shorts, 1,106 end-of-line keep-outs, 634 spacing faults) spread over the block, so it had started from the second attempt's partial work. The fix stage was stopped. Commit f65e221 routes in sessions of their own, each from the database written before the route. The ECO stage ran again with it: the first two attempts stopped on the same two pins, and the third ended with no fault after 6 passes (3,489 s for the stage).
+
+The extraction of that route read -52.84 ps of setup, against +39.24 ps after the repair. The worst endpoints are the address pins of `tables[0].u_table.u_bank_0.u_sram` (-45.6 to -52.8 ps) and of `tables[2].u_table.u_bank_0.u_sram`. Their path from `u_retire.head[2]$_SDFFE_PP0P_` runs through a fan-out tree that the ECO rebuilt (`fanout11513` to `fanout11517`, `clone13184`), timed by the repair on the placement estimate. On the route `fanout11515` (`BUFx4f`, 29.6 fF) took 121.4 ps and `clone13184` (`OR3x2`, 9.6 fF) 112.3 ps. The route of the changed nets therefore gave back 92 ps where the ECO allows 30 ps, so this layout does not meet setup and is not a release.

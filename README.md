@@ -96,10 +96,11 @@ The RTL is frozen at commit 92913d5 (`rtl/`, `models/` and `itp_pkg`'s six tagge
 ## Open work
 
 - Serial buffer chains: the electrical repair at placement strung the loads of high-fan-out nets on chains of up to 42 buffers, which gave the worst paths of three release runs (the stack pointer, the core reset and the retire queue's head pointer). A fan-out limit of 24 at placement (commit 862602e) leaves no chain longer than 9 (runs/flow-release-fanout.rst).
-- Outline: the release block's core is 135.216 um by 205.2 um (1.518 against 3:2 within 1%), because commit 97734b1 raised the core to keep the channel under the checkpoint macros out of the blocked class. Commit 6e983d6 cuts the rows of a blocked channel instead and keeps the area's own core of 135.216 um by 203.04 um (1.502). The release run of commit f65e221 (runs/release-repair-rounds.rst) has that core in a die of 139.536 um by 207.36 um (28,934 um2), and CI passes the floorplan check on a clean clone of commit c3af454. That run has not been signed off.
+- Outline: the release block's core is 135.216 um by 205.2 um (1.518 against 3:2 within 1%), because commit 97734b1 raised the core to keep the channel under the checkpoint macros out of the blocked class. Commit 6e983d6 cuts the rows of a blocked channel instead and keeps the area's own core of 135.216 um by 203.04 um (1.502). The release run of commit f65e221 (runs/release-repair-rounds.rst) has that core in a die of 139.536 um by 207.36 um (28,934 um2), and CI passes the floorplan check on a clean clone of commit c3af454. That run is not a release, because its ECO route misses setup (below).
 - Port buffers: a repair removed the port buffer of `scan_in[4]` in the release runs of 03563b0 (the ECO's setup repair) and bafcda7 (a repair before the global route), and the fix stage puts it back. The placement stage could mark every port buffer as not to be touched, as it does for the scan outputs' buffers, which needs a new run from the placement.
 - Global-route estimate: in the release run the global route read -54.6 ps and a second route of the same database -66.0 ps, while the ECO's repair on the extraction reached +27.6 ps and the finish +7.1 ps. With the two repair rounds of commit c3af454 the global route read -11.9 ps, but on the same netlist its estimate was more than 5% slower than the extraction on 156 of its 1,000 worst paths (runs/release-repair-rounds.rst).
 - The fix stage repeats the ECO stage's legalisation steps (the `duplicates` tool finds about 20 shared lines). Both stages share the route script since commit f65e221.
 - The resend and ready synchronisers keep the 400 ps crossing bound that only the request and acknowledge synchronisers need (design review, DR11).
 - Training rate: the sign-off bench's server window of 2,000 cycles holds one lookup per cycle on twelve seeds (0.37 to 0.42 training retires per cycle). In windows of 10,000 cycles on the RTL of 94b67dd it held on every seed up to 0.35 training retires per cycle, and the server mix itself (0.40) lost one lookup on seed 2 of twelve (runs/throughput.rst, section "Training rate on the RTL of 94b67dd"). Above 0.45 the losses grow, and the retire queue caps training near 0.6 per cycle.
+- ECO route: in the release run of f65e221 the ECO stage repaired the extraction to +39.24 ps, and the route of its 825 changed nets read -52.84 ps at the address pins of table 0's bank 0. The repair rebuilt the fan-out of `u_retire.head[2]` and timed the new nets on the placement estimate, and their route gave back 92 ps, where the stage allows 30 ps. The ECO must time its new nets on a route of their own before it stops repairing, or a second round must repair them.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
