@@ -83,3 +83,9 @@ ECO stage
 The first ECO stage of this run (commit c3af454) repaired 265 endpoints to +39.24 ps and 254 hold endpoints. Its route of 825 changed nets stopped on `keys[1].u_key.stack[1428]$_DFF_P_/SE` without an access point (DRT-1231) at the start of its first pass, and again on `keys[0].u_key.stack[882]$_DFF_P_/SE` at 80% of the first pass of the second attempt, with 4,148 faults. The third attempt ran in the same session and ended all 16 passes on exactly 4,148 faults (1,950 shorts, 1,106 end-of-line keep-outs, 634 spacing faults) spread over the block, so it had started from the second attempt's partial work. The fix stage was stopped. Commit f65e221 routes in sessions of their own, each from the database written before the route. The ECO stage ran again with it: the first two attempts stopped on the same two pins, and the third ended with no fault after 6 passes (3,489 s for the stage).
 
 The extraction of that route read -52.84 ps of setup, against +39.24 ps after the repair. The worst endpoints are the address pins of `tables[0].u_table.u_bank_0.u_sram` (-45.6 to -52.8 ps) and of `tables[2].u_table.u_bank_0.u_sram`. Their path from `u_retire.head[2]$_SDFFE_PP0P_` runs through a fan-out tree that the ECO rebuilt (`fanout11513` to `fanout11517`, `clone13184`), timed by the repair on the placement estimate. On the route `fanout11515` (`BUFx4f`, 29.6 fF) took 121.4 ps and `clone13184` (`OR3x2`, 9.6 fF) 112.3 ps. The route of the changed nets therefore gave back 92 ps where the ECO allows 30 ps, so this layout does not meet setup and is not a release.
+
+A second round (`make second_eco` at commit 7f5532f, outside `make finish`) then repaired that extraction. It found 296 endpoints under its aim, reached +40.0 ps and, after 13 hold buffers, +27.92 ps. Its route of 123 changed nets stopped once on `keys[1].u_key.stack[1428]$_DFF_P_/SE` and ended with no fault on the second attempt (2,463 s for the stage). An extraction of that route by `flow/extract.tcl` in a session of its own read -50.96 ps of setup and -6.38 ps of hold. The worst endpoints are the same address pins of table 0's bank 0 (-41.2 to -51.0 ps). On `addr_in[2]` the rebuilt `fanout11515`, now a `BUFx5`, still takes 119.7 ps into 31.7 fF, and `_60587_` (`OR3x2`, 7.6 fF) takes 124.6 ps. The nets of this fan-out route far slower than the repair's placement estimate of them, in both rounds.
+
+The fix stage, the finish and `make signoff` were not run on this layout. Its floorplan check, its correlation and stage figures on the sign-off's SPEF, and its sign-off verdict are therefore not known.
+
+CI passed 12 of 12 on a clean clone of commit c3af454 (`env -i` with an empty HOME, THREADS=3 on cores 12 to 14, 93 minutes, most of it the bench), with the floorplan check's outline at 1.502 on the placed design.

@@ -47,7 +47,7 @@ Each figure names its run. The release run is the run above. Figures before extr
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
 | `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
 | `make finish` | detailed routing to the end, its OpenRCX extraction, the ECO stage (repair on that extraction, then a route of the nets that the repair changed, every other net keeping its wires), the fix stage on the extraction of the ECO route (a buffer on every net still over the slew or capacitance limit and on every port left without its buffer, hold repair behind them, and a route of the changed nets), the final database, netlist, DEF and SPEF, and the GDS |
-| `make second_eco` | a second ECO round on the extraction of the first round's route, which `make finish` leaves out; it last ran at commit 7629b16 (runs/eco-two-rounds.rst) |
+| `make second_eco` | a second ECO round on the extraction of the first round's route, which `make finish` leaves out; it last ran at commit 7f5532f (runs/release-repair-rounds.rst) |
 | `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
 | `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
 | `make signoff-cases` | the negative cases of the views and of the correlation and stage checks, which need the routed block |
@@ -102,5 +102,5 @@ The RTL is frozen at commit 92913d5 (`rtl/`, `models/` and `itp_pkg`'s six tagge
 - The fix stage repeats the ECO stage's legalisation steps (the `duplicates` tool finds about 20 shared lines). Both stages share the route script since commit f65e221.
 - The resend and ready synchronisers keep the 400 ps crossing bound that only the request and acknowledge synchronisers need (design review, DR11).
 - Training rate: the sign-off bench's server window of 2,000 cycles holds one lookup per cycle on twelve seeds (0.37 to 0.42 training retires per cycle). In windows of 10,000 cycles on the RTL of 94b67dd it held on every seed up to 0.35 training retires per cycle, and the server mix itself (0.40) lost one lookup on seed 2 of twelve (runs/throughput.rst, section "Training rate on the RTL of 94b67dd"). Above 0.45 the losses grow, and the retire queue caps training near 0.6 per cycle.
-- ECO route: in the release run of f65e221 the ECO stage repaired the extraction to +39.24 ps, and the route of its 825 changed nets read -52.84 ps at the address pins of table 0's bank 0. The repair rebuilt the fan-out of `u_retire.head[2]` and timed the new nets on the placement estimate, and their route gave back 92 ps, where the stage allows 30 ps. The ECO must time its new nets on a route of their own before it stops repairing, or a second round must repair them.
+- ECO route: in the release run of f65e221 the ECO stage repaired the extraction to +39.24 ps, and the route of its 825 changed nets read -52.84 ps at the address pins of table 0's bank 0. The repair rebuilt the fan-out of `u_retire.head[2]` and timed the new nets on the placement estimate, and their route gave back 92 ps, where the stage allows 30 ps. A second round (`make second_eco`) repaired to +27.92 ps and its route read -50.96 ps at the same pins, so the ECO must time its new nets on a route of their own before it stops repairing.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
