@@ -1,7 +1,7 @@
 Release run with the cut rows and the repair rounds
 ===================================================
 
-This run lays out the RTL frozen at commit 92913d5 with the floorplan of commit 6e983d6, which cuts the rows under a blocked channel, and with the stage changes of commit c3af454, which came from the measurements below. `make finish THREADS=10 CPUS=0-9` started in a clean clone of commit c4037b8 and ran synthesis, the floorplan, global placement and placement. The clone was then brought to commit c3af454 while the clock tree stage was running, that stage was stopped, and `make finish THREADS=12 CPUS=0-11` ran the clock tree stage and every later stage, keeping the four earlier stages, whose inputs were unchanged.
+This run lays out the RTL frozen at commit 92913d5 with the floorplan of commit 6e983d6, which cuts the rows under a blocked channel, and with the stage changes of commit c3af454, which came from the measurements below. `make finish THREADS=10 CPUS=0-9` started in a clean clone of commit c4037b8 and ran synthesis, the floorplan, global placement and placement. The clone was then brought to commit c3af454 while the clock tree stage was running, that stage was stopped, and `make finish THREADS=12 CPUS=0-11` ran the clock tree stage and the stages after it, keeping the four earlier stages, whose inputs were unchanged. The fix stage was stopped after the ECO route failed (section ECO stage). The clone was brought to commit f65e221 for the ECO stage, whose fix stage was stopped as well, and to commit 7f5532f for a second ECO round. No fix stage, finish or sign-off ran on this layout.
 
 Why the two figures rose
 ------------------------
