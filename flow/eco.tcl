@@ -37,6 +37,68 @@ proc changed_nets {before_pins before} {
   return [dict keys $changed]
 }
 
+# the extraction with the nets of the global route's file in place of its own; the global route's file gives
+# capacitance in fF and resistance in kohm, the extraction in pF and ohm
+proc merge_parasitics {extracted global merged} {
+  set source [open $global]
+  set names {}
+  set nets {}
+  set part ""
+  while {[gets $source line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[string match {[*]D_NET *} $line]} {
+      lassign $fields keyword net total
+      dict set names [string map {\\ {}} $net] 1
+      lappend nets "*D_NET $net [expr {$total / 1000.0}]"
+      set part ""
+    } elseif {$line in {*CONN *CAP *RES}} {
+      set part $line
+      lappend nets $line
+    } elseif {$line eq "*END"} {
+      set part ""
+      lappend nets $line ""
+    } elseif {$part eq "*CONN"} {
+      lappend nets $line
+    } elseif {$part eq "*CAP" && [llength $fields] == 3} {
+      lassign $fields index node value
+      lappend nets "$index $node [expr {$value / 1000.0}]"
+    } elseif {$part eq "*RES" && [llength $fields] == 4} {
+      lassign $fields index first second value
+      lappend nets "$index $first $second [expr {$value * 1000.0}]"
+    } elseif {$part ne "" || ($line ne "" && [llength $nets])} {
+      error "merge_parasitics: line not read in $global: $line"
+    }
+  }
+  close $source
+  set source [open $extracted]
+  set sink [open $merged w]
+  set mapped {}
+  set skip 0
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {[string match {[*]D_NET *} $line]} {
+      set net [lindex [split $line] 1]
+      if {[dict exists $mapped $net]} {
+        set net [dict get $mapped $net]
+      }
+      set skip [dict exists $names [string map {\\ {}} $net]]
+      incr dropped $skip
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line match index name]} {
+      dict set mapped $index $name
+    }
+    if {!$skip} {
+      puts $sink $line
+    }
+    if {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $source
+  puts $sink [join $nets \n]
+  close $sink
+  puts "merge_parasitics: [dict size $names] nets of the global route, $dropped of them replaced in the extraction"
+}
+
 # two rounds: the first on the detailed route, the second on the first round's route, each with the extraction of its input
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -63,88 +125,110 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on the extraction; the fillers go after it, since removing cells from the annotated
+# repair on the extraction; the fillers go after the first round, since removing cells from the annotated
 # design stops the repair (EST-0104)
 lassign $::tech(signal_layers) bottom top
 lassign $::tech(clock_layers) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
 set margins [dict get $::tech(margins) eco]
-repair_design -slew_margin 10 -cap_margin 5
 
-# the repair times the nets that it changes on the placement estimate, and their route gave back 30 ps of setup in
-# the release run of 862602e (32 ps in its second round), so the setup repair aims that much above the stage margin;
+# the repair times the nets that it changes on the placement estimate, which in the release run of 7f5532f put 8 fF
+# on a buffer net of 13 loads that the extraction gives 25 fF; its route gave back 92 ps at the address pins of
+# table 0, against 30 ps in the release run of 862602e; so each round times the changed nets on their global route,
+# and the repair goes on while that misses the aim of 30 ps above the stage margin
 # no buffer removal, because the release run of 03563b0 lost the port buffer of scan_in[4] in this repair
 set route_allowance 30
-repair_timing -setup -setup_margin [expr {[dict get $margins setup] + $route_allowance}] -skip_buffer_removal
-repair_timing -hold -hold_margin [dict get $margins hold]
-puts "after the repair"
-report_worst_slack -max
-report_worst_slack -min
-
-# nets that still break the slew or capacitance limit on the extraction
-# repair_design buffers on its own wire estimate, so it leaves nets whose route wanders far from their pins
-# as it found them (release run of 03563b0: pred_meta[4] with 47 fF and 10 kohm between pins 43 um apart)
-with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+set setup_aim [expr {[dict get $margins setup] + $route_allowance}]
 set detoured {}
-foreach line [split $violators \n] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match instance pin]} continue
-  set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $instance in the slew report"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  dict set detoured [$net getName] 1
-}
-puts "eco: [dict size $detoured] nets still over the slew or capacitance limit lose their wires"
+foreach round {1 2 3} {
+  repair_design -slew_margin 10 -cap_margin 5
+  repair_timing -setup -setup_margin $setup_aim -skip_buffer_removal
+  repair_timing -hold -hold_margin [dict get $margins hold]
+  puts "after the repair of round $round"
+  report_worst_slack -max
+  report_worst_slack -min
 
-# a buffer or inverter that drives such a net with less than six times the unit drive takes the six-times cell of its
-# threshold voltage; the scan enables of three clock gates of the prediction queue, 120 um from the rest of their
-# net, stayed at 358 ps on a BUFx2 through this repair and its route (release run of 862602e)
-foreach name [dict keys $detoured] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(L|SL|R)$} $master match kind drive threshold] || $drive >= 6} continue
-    set stronger [expr {$kind eq "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$threshold
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    puts "eco: [$inst getName] from $master to $stronger"
+  # nets that still break the slew or capacitance limit
+  # repair_design buffers on its own wire estimate, so it leaves nets whose route wanders far from their pins
+  # as it found them (release run of 03563b0: pred_meta[4] with 47 fF and 10 kohm between pins 43 um apart)
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match instance pin]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $instance in the slew report"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    dict set detoured [$net getName] 1
   }
-}
+  puts "eco: [dict size $detoured] nets over the slew or capacitance limit lose their wires"
 
-# only new and resized cells move in legalisation
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # a buffer or inverter that drives such a net with less than six times the unit drive takes the six-times cell of
+  # its threshold voltage; the scan enables of three clock gates of the prediction queue, 120 um from the rest of
+  # their net, stayed at 358 ps on a BUFx2 through this repair and its route (release run of 862602e)
+  foreach name [dict keys $detoured] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(L|SL|R)$} $master match kind drive threshold] || $drive >= 6} continue
+      set stronger [expr {$kind eq "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$threshold
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      puts "eco: [$inst getName] from $master to $stronger"
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+  # only new and resized cells move in legalisation
+  if {$round == 1} {
+    remove_fillers
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # the wires of every net whose pins changed, or that reaches a new, resized or moved cell, go; every
+  # other net keeps the first route's wires, so that the repair holds on them
+  set changed [lsort -unique [concat [changed_nets $before_pins $before] [dict keys $detoured]]]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco nets [llength $changed]"
+
+  # new guides for every net without wires, since the incremental mode of the global router stopped the repair on a
+  # routed database (GRT-0703); the detailed router routes the nets without wires and mends the rest
+  global_route -resistance_aware -congestion_report_file $::build/reports/eco_congestion.rpt -verbose
+
+  # the changed nets on their global route and every other net on the extraction, read as one file for each corner
+  estimate_parasitics -global_routing -spef_file $::build/${output}_global.spef
+  estimate_parasitics -placement
+  foreach corner $::tech(corners) {
+    merge_parasitics $::build/$input.spef $::build/${output}_global_$corner.spef $::build/${output}_merged_$corner.spef
+    read_spef -corner $corner $::build/${output}_merged_$corner.spef
+  }
+  puts "on the global route of round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_aim &&
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] >= [dict get $margins hold]} {
+    break
+  }
 }
 global_connect
 check_placement -verbose
-
-# the wires of every net whose pins changed, or that reaches a new, resized or moved cell, go; every
-# other net keeps the first route's wires, so that the repair holds on them
-set changed [lsort -unique [concat [changed_nets $before_pins $before] [dict keys $detoured]]]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco nets [llength $changed]"
-
-# new guides for every net, since the incremental mode of the global router stopped the repair on a
-# routed database (GRT-0703); the detailed router routes the nets without wires and mends the rest
-set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
-global_route -resistance_aware -congestion_report_file $::build/reports/eco_congestion.rpt -verbose
 
 set fill_cells [concat $::tech(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::tech(fill_cells)]]
 filler_placement $fill_cells
