@@ -106,6 +106,19 @@ load_checkpoint $input $::tech(corners)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+# the repair times the nets that it changes on the placement estimate; in the release run of 7f5532f its repair read
+# +39.24 ps, the same netlist with its changed nets on their global route -11.51 ps, and their route -52.84 ps at the
+# address pins of table 0, on nets of up to 24 loads and 100 um; so the estimate takes the wire resistance and
+# capacitance that the route gives such nets: on those 825 changed nets the global route had 1.18 times the estimate's
+# resistance and 1.11 times its capacitance, and the extraction 1.05 and 1.02 times the global route's
+set source [open $::env(TECH_DIR)/rc.tcl]
+set rc [read $source]
+close $source
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc match resistance capacitance]} {
+  error "eco: no signal wire resistance and capacitance in rc.tcl"
+}
+set_wire_rc -signal -resistance [expr {1.24 * $resistance}] -capacitance [expr {1.13 * $capacitance}]
+
 # the extraction stage's parasitics; an extraction in this session would drop the router's patches, and
 # the route that follows then read 929,463 faults on the untouched wires
 estimate_parasitics -placement
@@ -133,10 +146,8 @@ set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 set_global_routing_layer_adjustment $bottom-$top $::tech(layer_adjustment)
 set margins [dict get $::tech(margins) eco]
 
-# the repair times the nets that it changes on the placement estimate, which in the release run of 7f5532f put 8 fF
-# on a buffer net of 13 loads that the extraction gives 25 fF; its route gave back 92 ps at the address pins of
-# table 0, against 30 ps in the release run of 862602e; so each round times the changed nets on their global route,
-# and the repair goes on while that misses the aim of 30 ps above the stage margin
+# each round times the changed nets on their global route, and the repair goes on while that misses the aim of 30 ps
+# above the stage margin
 # no buffer removal, because the release run of 03563b0 lost the port buffer of scan_in[4] in this repair
 set route_allowance 30
 set setup_aim [expr {[dict get $margins setup] + $route_allowance}]
