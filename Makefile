@@ -89,9 +89,8 @@ eco: extract
 	  env ECO_INPUT=routed ECO_OUTPUT=eco sh -c "$(OPENROAD) flow/eco.tcl && \
 	  flow/route_attempts.sh eco $(BUILD_DIR)/logs/eco.log $(OPENROAD)"
 
-# a second round on the extraction of the first round's route; it is left out of finish, because in the release run of
-# 862602e it repaired to +10.5 ps and its route of 158 nets ended 1.9 ps below the first round, since the repair
-# times every net that it touches on the placement estimate
+# a second round on the extraction of the first round's route, which finish leaves out; at commit 7f5532f its route
+# read -50.96 ps against the first round's -52.84 ps (runs/release-repair-rounds.rst)
 extract_eco: eco
 	@$(STAGE) extract_eco $(BUILD_DIR)/eco.spef "eco" flow/extract.tcl $(COMMON) $(BUILD_DIR)/eco.odb -- \
 	  env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl

@@ -183,19 +183,18 @@ clock tree       20 ps      8 ps      repair after the tree, and hold repair  Ab
 route            10 ps      10 ps     repair at global routing                Left for the extraction against the estimate, which the ECO
                                                                               stage repairs on. The figure is general practice.
 eco              10 ps      10 ps     repair in the ECO stage, on the         Left for the route of the changed nets, which keeps every
-                 + 30 ps              extraction of the detailed route        other wire. The setup repair adds 30 ps, the setup that the
-                                                                              route of the changed nets gave back in both ECO rounds of the
-                                                                              release run of 862602e, which the estimate of the touched
-                                                                              nets hides (below).
+                 + 30 ps              extraction of the detailed route        other wire. The setup repair aims 30 ps higher, timed on the
+                                                                              global route of the nets that it changes (below), and that
+                                                                              route gave back 36.3 ps of it in the release run of fe3e6cf.
 ===============  =========  ========  ======================================  ===============================================================
 
 `repair_design` also takes slew and capacitance margins after routing: 15% and 10% at global routing, and 10% and 5% in the ECO. The release build's extraction found 536 pins over the slew limit that `repair_design` had left on the global-route estimate.
 
 At placement `repair_design` runs with a fan-out limit of 24, so that a net of more loads gets a buffer tree before its slew is mended. Without the limit it buffered such nets along their Steiner trees, and on nets spread over the die those buffers formed serial chains of up to 42 cells, each driving one load and the next buffer. Such chains gave the worst setup paths of three release runs (the stack pointer at 1c2af35, the core reset at 03563b0 and the retire queue's head pointer at 94b67dd, -178 ps at the clock tree). With the limit the longest chain is 9 buffers (release run of 862602e). The ECO stage's setup repair removes no buffer, because in the release run of 03563b0 it removed the port buffer of `scan_in[4]`. After its repair, the ECO stage also removes the wires of every net that still breaks the slew or capacitance limit on the extraction, since `repair_design` judges a net by its own wire estimate and leaves a net whose route wanders far from its pins as it found it. A buffer or inverter of less than six times the unit drive on such a net takes the six-times cell of its threshold voltage (`BUFx6f` or `INVx6`). In the release run of 862602e a `BUFx2` drove the scan enables of 21 flops beside it and of three clock gates of the prediction queue 120 um away, and their pins stayed at 358 ps on the extraction, were left alone by the repair and read 375.6 ps after the route.
 
-The ECO script can also run a second round on the extraction of the first round's route (`make extract_eco second_eco`), which `make finish` leaves out. In the release run of 862602e the first round repaired to +10.1 ps and its route of 798 changed nets read -20.0 ps at sign-off. The second round repaired that extraction to +10.5 ps and its route of 158 nets read -21.9 ps. The repair times every net that it touches on the placement estimate, and on 11 of the 14 nets of the worst path the extraction gives 12% to 46% more wire capacitance than that estimate, so the path reads +46.9 ps on the estimate and -21.9 ps extracted. A further round gains nothing until the repair sees the routed wires of the nets that it changes.
+The ECO stage repairs in rounds on the extraction of the detailed route. After each round's repair it legalises the new and resized cells, removes the wires of every net that the repair changed, routes those nets globally, and times them on that global route with every other net on the extraction. The two are merged into one SPEF file for each corner, because a second SPEF file read for a corner replaces the first instead of adding to it. The repair goes on while the worst setup slack on that timing is under its aim of 40 ps or the worst hold slack under 10 ps, for at most three rounds. During the repair the placement estimate of a changed net takes 1.24 times the kit's signal wire resistance and 1.13 times its capacitance, near the ratios of the extraction to the estimate on the nets that the ECO of commit 7f5532f changed (1.19 and 1.12 on the matched netlist, runs/release-eco-global-route.rst). With the kit's estimate the repair read +39 to +41 ps in each of three rounds, while the global route of its changed nets read -11.51, -8.12 and -17.92 ps, because each net that a round touched fell back to the lighter estimate. In the release run of commit fe3e6cf the first round repaired 266 endpoints to +29.72 ps and read +40.36 ps on the global route, the second read +40.50 ps, and the extraction of the route of its 976 changed nets read +4.19 ps (runs/release-eco-global-route.rst).
 
-In the release run of the frozen RTL (runs/release-stack-repair.rst) the ECO's setup repair, with the 30 ps allowance, reached +27.6 ps after its hold repair, and the finish stage read +7.1 ps on the extraction of its route, so that route gave back 20.5 ps.
+The ECO script can also run a second round on the extraction of the first round's route (`make extract_eco second_eco`), which `make finish` leaves out. It last ran at commit 7f5532f, before the rounds above, and its route read -50.96 ps against -52.84 ps after the first round (runs/release-repair-rounds.rst).
 
 The clock tree stage routes the tree globally again once its gate delays and SRAM taps are set, repairs on that route, and routes once more before it writes its database and parasitics, so that the next stages and the clock tree check read parasitics of the netlist that it saves. The global route stage repairs and routes in two rounds. In the release run of the stack repair one round had repaired to +10.6 ps and its own route read -54.6 ps. In the run of commit c3af454 (runs/release-repair-rounds.rst) the clock tree read -11.6 ps of setup and -3.4 ps of hold on its own route, the global route -11.9 ps, and the ECO stage repaired 265 endpoints against 367 before.
 

@@ -108,9 +108,8 @@ read_sdc $::env(SDC_FUNC)
 
 # the repair times the nets that it changes on the placement estimate; in the release run of 7f5532f its repair read
 # +39.24 ps, the same netlist with its changed nets on their global route -11.51 ps, and their route -52.84 ps at the
-# address pins of table 0, on nets of up to 24 loads and 100 um; so the estimate takes the wire resistance and
-# capacitance that the route gives such nets: on those 825 changed nets the global route had 1.18 times the estimate's
-# resistance and 1.11 times its capacitance, and the extraction 1.05 and 1.02 times the global route's
+# address pins of table 0, on nets of up to 24 loads and 145 um; so the estimate takes about the wire resistance and
+# capacitance that the extraction gave those nets, 1.19 and 1.12 times the estimate's (medians)
 set source [open $::env(TECH_DIR)/rc.tcl]
 set rc [read $source]
 close $source
