@@ -102,12 +102,13 @@ second_eco: extract_eco
 	  env ECO_INPUT=eco ECO_OUTPUT=second_eco sh -c "$(OPENROAD) flow/eco.tcl && \
 	  flow/route_attempts.sh second_eco $(BUILD_DIR)/logs/second_eco.log $(OPENROAD)"
 
-# the last slew and port-buffer misses of the ECO's route, mended with buffers on its extraction
+# the last slew and port-buffer misses of the ECO's route, mended with buffers on its extraction, then hold in both modes
 fix: extract_eco
-	@$(STAGE) fix $(BUILD_DIR)/fixed.odb "" flow/last_fixes.tcl flow/route_changed.tcl flow/route_attempts.sh \
-	  flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef -- \
-	  sh -c "$(OPENROAD) flow/last_fixes.tcl && { [ ! -e $(BUILD_DIR)/fixed_unrouted.odb ] || \
-	  flow/route_attempts.sh fixed $(BUILD_DIR)/logs/fix.log $(OPENROAD); }"
+	@$(STAGE) fix $(BUILD_DIR)/fixed.odb "" flow/last_fixes.tcl flow/shift_fixes.tcl flow/route_changed.tcl \
+	  flow/route_attempts.sh flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(SDC_SHIFT) $(BUILD_DIR)/eco.odb \
+	  $(BUILD_DIR)/eco.spef -- \
+	  sh -c "$(OPENROAD) flow/last_fixes.tcl && $(OPENROAD) flow/shift_fixes.tcl && \
+	  { [ ! -e $(BUILD_DIR)/fixed_unrouted.odb ] || flow/route_attempts.sh fixed $(BUILD_DIR)/logs/fix.log $(OPENROAD); }"
 
 finish: fix
 	@$(STAGE) finish $(BUILD_DIR)/final.odb "" flow/finish.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) \

@@ -5,11 +5,15 @@ source $::env(FLOW_DIR)/reports.tcl
 # the slew or capacitance limit, and the port buffer of every port that meets logic without one
 load_checkpoint eco $::tech(corners)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 foreach corner $::tech(corners) {
   read_spef -corner $corner $::build/eco.spef
 }
+
+# the port budgets count from a register that the SDC picks on the parasitics read before it; read before the
+# extraction, it picked one at 223.0 ps at FF where the sign-off's sits at 206.0 ps, and the sign-off found 21 port
+# paths under hold at FF that this stage read at +10 ps (release run of fe3e6cf)
+read_sdc $::env(SDC_FUNC)
 puts "before the fixes"
 report_worst_slack -max
 report_worst_slack -min
