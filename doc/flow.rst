@@ -200,7 +200,7 @@ The clock tree stage routes the tree globally again once its gate delays and SRA
 
 The ECO and fix stages write their database before the route (`eco_unrouted.odb`, `fixed_unrouted.odb`), and `flow/route_attempts.sh` routes the changed nets from it in up to four sessions of `flow/route_changed.tcl`. The router can stop on a pin that has lost its access point (DRT-1231), and a route stopped that way leaves its partial work in the session, so every attempt starts from the written database, with the wires of each such pin's net removed.
 
-A fix stage (`flow/last_fixes.tcl`) follows the ECO stage on the extraction of the ECO's route. It puts a buffer of the port buffer's type after the driver of every net still over the slew or capacitance limit and a port buffer on every port that meets logic without one, repairs hold with the ECO's hold margin, and routes the nets of the new cells as the ECO stage does. With no new cell it keeps the ECO's route. In the release run it buffered the QN net of the one-times scan flop `u_retire.head_banks[5]` (seven SS pins at 347 ps against 320 ps) and put back the port buffer of `scan_in[4]`, which a repair before the global route had removed, and it added 19 hold buffers. Its slack after the changes is read on the session's own parasitics, because reading the extraction again puts the old routes back on the changed nets.
+A fix stage (`flow/last_fixes.tcl`) follows the ECO stage on the extraction of the ECO's route. It puts a buffer of the port buffer's type after the driver of every net still over the slew or capacitance limit and a port buffer on every port that meets logic without one, and repairs hold in mode func with the ECO's hold margin. A second session (`flow/shift_fixes.tcl`) then repairs hold in mode shift, which times the scan inputs that mode func holds off, and the nets of the new cells are routed as in the ECO stage. With no new cell the ECO's route stands. Both sessions read the SDC after the extraction, because the port budgets count from a reference register that the SDC picks from the parasitics read before it. Read before the extraction, it put the input delays of the release block at 223.0 ps at FF where the sign-off's sit at 206.0 ps, and the sign-off found 21 port paths under hold that the stage had read at +10 ps (runs/release-eco-global-route.rst). In the release run the func session put in 193 hold buffers and the port buffers of `scan_in[4]` and `scan_in[5]`, and the shift session 68 hold buffers. The slack of each session is read on its own parasitics, because reading the extraction again puts the old routes back on the changed nets.
 
 Settings that no stage reads
 ----------------------------

@@ -1,7 +1,7 @@
 Run table
 =========
 
-Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Runs 35 and 42 give the finish stage's setup on the extraction of the ECO route, with the sign-off's hold from `signoff run --only slack`. Runs 36 to 38 were stopped before detailed routing. Runs 43 and 44 give the ECO rounds' own timing after their repair, and runs 45 and 46 the finish stage's setup with the sign-off's hold from `signoff run --only slack`, for the second and the first round. Runs 47 and 48 are a scratch clone with the bank select taken off the hit path in `rtl/itp_table.sv`, not committed. Run 49 stopped at placement on tap cells in a blocked channel. Runs 52 and 54 give the ECO and fix stages' own timing after their repair, run 53 the finish stage's setup with the hold of `signoff run --only slack,clocks,electrical,routing`, and run 55 the finish stage's setup with the sign-off's hold. Runs 59 to 61 give each ECO route's setup and hold on an extraction of that route, before any fix stage; run 59's route ended on 4,148 faults. Run 62 gives the timing of the third ECO round of commit cc4890b with its changed nets on their global route, and that stage was stopped in its route. Run 63 gives the ECO route's setup and hold on the extraction that the fix stage reads, run 64 the fix stage's own timing after its repair, and run 65 the finish stage's setup; the sign-off's figures for run 65 are in the run record.
+Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, before extraction. From the clock tree on, runs 14 and later read the tree's global routes, and the overflow column is that of global routing. Runs 19 and 26 give the sign-off's setup at SS and hold at FF after extraction, and the detailed router's own DRC count. Run 29 gives the ECO stage's own timing after its repair, on the OpenRCX extraction of a first route of three passes. Run 30 gives the finish stage's own timing on the extraction of the second route, with the sign-off's hold at FF. Run 31 repeats the ECO repair on the finished block of run 30, and its route was stopped before it ended. Runs 35 and 42 give the finish stage's setup on the extraction of the ECO route, with the sign-off's hold from `signoff run --only slack`. Runs 36 to 38 were stopped before detailed routing. Runs 43 and 44 give the ECO rounds' own timing after their repair, and runs 45 and 46 the finish stage's setup with the sign-off's hold from `signoff run --only slack`, for the second and the first round. Runs 47 and 48 are a scratch clone with the bank select taken off the hit path in `rtl/itp_table.sv`, not committed. Run 49 stopped at placement on tap cells in a blocked channel. Runs 52 and 54 give the ECO and fix stages' own timing after their repair, run 53 the finish stage's setup with the hold of `signoff run --only slack,clocks,electrical,routing`, and run 55 the finish stage's setup with the sign-off's hold. Runs 59 to 61 give each ECO route's setup and hold on an extraction of that route, before any fix stage; run 59's route ended on 4,148 faults. Run 62 gives the timing of the third ECO round of commit cc4890b with its changed nets on their global route, and that stage was stopped in its route. Run 63 gives the ECO route's setup and hold on the extraction that the fix stage reads, run 64 the fix stage's own timing after its repair, and run 65 the finish stage's setup; that block failed the sign-off's hold (run record). Runs 66 and 67 are a clean clone of a4e06da with the build folder of runs 63 to 65 copied in: run 66 gives the fix stage's own timing after its shift session, and run 67 the finish stage's setup with the sign-off's hold at FF.
 
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC         Instances    Record
@@ -71,6 +71,8 @@ Run  Commit                        Tables  Stage         WNS (ps)  TNS (ps)   Ho
 63   fe3e6cf, clone of c4037b8     6       ECO route     +4.2      not read   +7.9       0           0           not counted  runs/release-eco-global-route.rst
 64   fe3e6cf, clone of c4037b8     6       fix stage     +4.2      not read   +10.0      0           0           not counted  runs/release-eco-global-route.rst
 65   fe3e6cf, clone of c4037b8     6       finish        +4.5      0          not read   0           0           45,116       runs/release-eco-global-route.rst
+66   a4e06da, copied build         6       fix stage     +4.2      not read   +10.0      0           0           not counted  runs/release-eco-global-route.rst
+67   a4e06da, copied build         6       finish        +1.6      0          +4.6       0           0           45,366       runs/release-eco-global-route.rst
 ===  ============================  ======  ============  ========  =========  =========  ==========  ==========  ===========  ===========================
 
 Mutants from CI's own run on a clean checkout of commit fdd6640 at seven tables (`signoff run signoff/itp.toml --only lock,design,bench,mutants`, 1,482 s for mutants on 4 cores) were 29 of 30 caught over all modules and 19 of 20 in control logic, with two survivors. The run on commit 107f208, which adds the `force` run and a repeated repair to the `repair` run, catches both (`signoff run signoff/itp.toml -j 4 --only bench,mutants`, 1,687 s for the bench and 1,739 s for mutants, the two checks running side by side on 4 cores).

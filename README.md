@@ -4,9 +4,9 @@ Zephyr-ITP is the indirect-branch target predictor of the server core. It accept
 
 ![routed block](runs/final.png)
 
-The picture is the finished block of the release run below (runs/release-stack-repair.rst).
+The picture is the finished block of the release run below (runs/release-eco-global-route.rst).
 
-Release 1.0 is commit 73fcad4 (tag `v1.0`). The current release run is `make finish THREADS=12 CPUS=0-11` in a clean clone of commit bafcda7, which holds the RTL frozen at 92913d5. The clone was brought forward to 97734b1 after the placement stopped on tap cells in a blocked channel, to 629dd31 before the ECO stage, to 853ffb4 for the new fix stage and the finish, and to 6c4aa0a for `make signoff THREADS=12 CPUS=0-11`, each time with every stage whose inputs were unchanged kept. It routed 44,857 instances with 16 macros to a GDS with no routing fault. The finish stage reads +7.1 ps of setup at SS on the extraction. The full sign-off (`signoff run signoff/itp.toml -j 12 --record` inside `make signoff`) ended in SIGNOFF PASS, with 27 checks passed, lock, frozen, antenna, rebuilt, levels, faults and record not applicable, and its figures in `runs/signoff.csv`: +7.1 ps of setup at SS, +9.9 ps of hold at FF and no pin over the slew or capacitance limit. The block is not signed off, because four of the project's own checks fail on it: the outline (height over width 1.518 against 3:2 within 1%), correlation_rc, correlation_paths and stage_slack_cts, each on the pending list with its figure. A second ECO round on the extraction of the first round's route is left out of `make finish` (runs/eco-two-rounds.rst).
+Release 1.0 is commit 73fcad4 (tag `v1.0`). The current release run lays out the RTL frozen at 92913d5 with the floorplan of 6e983d6. It started as `make finish THREADS=10 CPUS=0-9` in a clean clone of commit c4037b8, which ran synthesis to placement. That clone was brought to c3af454 for the clock tree stage and the stages after it, which ran with THREADS=12 CPUS=0-11, and to fe3e6cf for the ECO stage. The fix stage, the finish and `make signoff THREADS=12 CPUS=0-11` ran in a clean clone of a4e06da with that build folder copied in, so every stage whose inputs were unchanged was kept. That clone held `flow/eco.tcl` of fe3e6cf, which differs from later commits only in the comment that f15d5e7 corrected, so `make` at the head repeats the ECO stage and the stages after it with the same commands. The run routed 45,366 instances with 16 macros to a GDS with no routing fault. The finish stage reads +1.6 ps of setup at SS on the extraction. The full sign-off (`signoff run signoff/itp.toml -j 12 --record` inside `make signoff`) ended in SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable, and its figures are in `runs/signoff.csv`: +4.5 ps of setup at SS and +4.6 ps of hold at FF, with no pin over the slew or capacitance limit. The floorplan check passes, with a core of 135.216 um by 203.04 um (height over width 1.502). The block is not signed off, because three of the project's own checks fail on it: correlation_rc, correlation_paths and stage_slack_cts, each on the pending list with its figure. The clock tree also misses two targets of the specification (Targets and results below). A second ECO round on the extraction of the first round's route is left out of `make finish`.
 
 ## Targets and results
 
@@ -17,28 +17,28 @@ Each figure names its run. The release run is the run above. Figures before extr
 | Throughput, call-heavy mix | 1 lookup per cycle | 1.000 | sign-off bench, release run |
 | Throughput, server mix | 1 lookup per cycle | 1.000 in the sign-off bench's 2,000-cycle server window; in 10,000-cycle windows on the RTL of 94b67dd, 9,999 lookups on seed 2 and 10,000 on the other eleven seeds | sign-off bench, release run; runs/throughput.rst |
 | Latency without contention | at most 5 cycles | 4 cycles | sign-off bench, release run |
-| Core clock 800 MHz, setup at SS | slack not negative | -0.4 ps at the clock tree, -54.6 ps at global routing, +7.1 ps at the finish stage, +7.1 ps after extraction (sign-off, `checkpoint_thread` to `pred_meta[51]`), +147.8 ps at TT and +203.6 ps at FF | release run, sign-off `slack` |
-| Hold | slack not negative | +2.9 ps at global routing, +9.9 ps at FF after extraction, +13.8 ps at TT and +18.7 ps at SS | release run, sign-off `slack` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 9 router passes, 7 passes of the ECO route and 7 of the fix stage's route | release run, sign-off `routing` |
-| Slew and capacitance limits | none over | none over at any corner (7 pins of one net before the fix stage) | release run, sign-off `electrical` |
+| Core clock 800 MHz, setup at SS | slack not negative | -11.6 ps at the clock tree, -11.9 ps at global routing, +4.19 ps on the extraction of the ECO route, +1.6 ps at the finish stage, +4.5 ps after extraction (sign-off, `u_retire.head[2]` to the address pins of table 6's bank 0), +133.7 ps at TT and +168.4 ps at FF | release run, sign-off `slack` |
+| Hold | slack not negative | +2.2 ps at global routing, +7.87 ps in mode func on the extraction of the ECO route before the fix stage, +4.6 ps at FF after extraction in mode func (`scan_in[3]` to the SI pin of `pred_target[30]`), +14.1 ps at TT and +21.1 ps at SS, and +4.2 ps at FF in mode shift | release run, sign-off `slack` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | no overflow, 0 faults after 5 router passes, and 0 after the fourth attempt of the ECO route and the second of the fix stage's route | release run, sign-off `routing` |
+| Slew and capacitance limits | none over | none over at any corner (13 of 13 items) | release run, sign-off `electrical` |
 | Clock tree | clock-pin slew at TT within 60 ps, port registers within 62.5 ps of the mean | 13 of 13 clock items passed | release run, sign-off `clocks` |
-| Clock insertion at SS | clk mean at most 400 ps, 5% and 95% points within 40 ps of the mean, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 356.3 ps, 5% to 95% from 336.0 to 381.8 ps, hclk mean 343.7 ps, SRAM clock pins 33.5 to 66.2 ps before the clk mean (mean 46.2 ps) | release run, finish log on the extraction |
-| Placed instances | about 48,000 | 44,857 after routing (6.5% under) | release run |
-| Die area | at most 29,508 um2 | 29,236 um2 (core 135.216 x 205.2 um) | release run, floorplan |
-| Utilization | 56% at the floorplan | 55.2% at the floorplan, 61.3% after routing | release run |
-| SLVT share | at most 32% of cells | 10.5% of the 40,555 standard cells (9.5% with taps, endcaps and fill counted) | release run, SLVT check and final report |
+| Clock insertion at SS | clk mean at most 400 ps, 5% and 95% points within 40 ps of the mean, hclk within 25 ps of clk, SRAMs 30 to 70 ps early | clk mean 365.1 ps, 5% to 95% from 345.6 to 396.4 ps, hclk mean 338.4 ps (26.7 ps early, a miss), SRAM clock pins 26.5 to 64.7 ps before the clk mean (mean 45.5 ps; `tables[1].u_table.u_bank_1.u_sram` at 26.5 ps misses the 30 ps end) | release run, finish log on the extraction |
+| Placed instances | about 48,000 | 45,366 after routing (5.5% under) | release run |
+| Die area | at most 29,508 um2 | 28,934 um2 (die 139.536 x 207.36 um, core 135.216 x 203.04 um) | release run, floorplan |
+| Utilization | 56% at the floorplan | 55.7% at the floorplan, 62.2% after routing | release run, floorplan check and finish log |
+| SLVT share | at most 32% of cells | 10.6% of the 41,063 standard cells (9.6% with taps, endcaps and fill counted) | release run, SLVT check and final report |
 | DRC | clean | passed (the kit's deck) | release run, sign-off `drc` |
 | LVS | clean | passed (metal and vias traced to the cells' pins) | release run, sign-off `lvs` |
 | Equivalence of final and synthesized netlists | proved | proved (scan_en = 0) | release run, sign-off `equiv` |
 | Gate-level simulation | every run passes | 24 of 24 items passed on the synthesized and final netlists | release run, sign-off `gatesim` |
-| Power | reported | 81.7 mW at TT on the workload run | release run, sign-off `power` |
-| IR drop | at most 2% | 0.79% on VDD (5.56 mV) and 0.78% on VSS, static | release run, sign-off `ir` |
+| Power | reported | 82.0 mW at TT on the workload run | release run, sign-off `power` |
+| IR drop | at most 2% | 0.79% on VDD (5.52 mV) and 0.77% on VSS, static | release run, sign-off `ir` |
 | Coverage | 90% of lines and branches | 100% of lines (596) and 100% of branches (207) | release run, sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | release run, sign-off `mutants` |
 | Scan chains | 8, within 5% | 8 chains of 965 or 966 flops (7,723 scan flops) with one lockup latch, every chain shifting through the routed netlist | release run, `make signoff`; CI on the placed design |
-| Hand-off views | built and checked | built, every view checked (`make views`, each corner's model in a session of its own) | release run |
-| correlation_rc, correlation_paths, stage_slack_cts, stage_new_failures | see section Sign-off | stage_new_failures passes (0 endpoints); three fail: M2 R 46.2% over OpenRCX, 334 of 1,000 paths beyond 5% (largest +15.8%), 168 of 400 endpoints beyond 30 ps (largest +109.9 ps); on the pending list | release run, `make signoff` |
-| Floorplan check | 56% within 1 point, 3:2 within 1%, and the other items of section Sign-off | fails on the outline only: height over width 1.518 (utilisation 55.15%, every other item passes); on the pending list | release run, `make signoff` |
+| Hand-off views | built and checked | built, 30 of 30 view checks passed (`make views`, each corner's model in a session of its own) | release run |
+| correlation_rc, correlation_paths, stage_slack_cts, stage_new_failures | see section Sign-off | stage_new_failures passes (0 endpoints); three fail: M2 R 45.9% over OpenRCX, 279 of 1,000 paths beyond 5% (largest +39.4%), 56 of 400 endpoints beyond 30 ps (largest +133.7 ps); on the pending list | release run, `make signoff` |
+| Floorplan check | 56% within 1 point, 3:2 within 1%, and the other items of section Sign-off | passes: utilisation 55.73%, height over width 1.502, and every other item | release run, `make signoff` |
 
 ## Use
 
@@ -46,7 +46,7 @@ Each figure names its run. The release run is the run above. Figures before extr
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed design, the floorplan, scan, four-state and SLVT checks, and the scan shift of the placed netlist, each own check with its negative case |
 | `make global_route` | synthesis, floorplan, global placement with scan stitching, placement, the clock tree, hold repair in mode shift and global routing, each stage restarting from the last checkpoint whose inputs changed |
-| `make finish` | detailed routing to the end, its OpenRCX extraction, the ECO stage (repair on that extraction, then a route of the nets that the repair changed, every other net keeping its wires), the fix stage on the extraction of the ECO route (a buffer on every net still over the slew or capacitance limit and on every port left without its buffer, hold repair behind them, and a route of the changed nets), the final database, netlist, DEF and SPEF, and the GDS |
+| `make finish` | detailed routing to the end, its OpenRCX extraction, the ECO stage (repair on that extraction in rounds, each timed with the changed nets on their global route, then a route of the nets that the repair changed, every other net keeping its wires), the fix stage on the extraction of the ECO route (a buffer on every net still over the slew or capacitance limit and on every port left without its buffer, hold repair in mode func and then in mode shift, and a route of the changed nets), the final database, netlist, DEF and SPEF, and the GDS |
 | `make second_eco` | a second ECO round on the extraction of the first round's route, which `make finish` leaves out; it last ran at commit 7f5532f (runs/release-repair-rounds.rst) |
 | `make signoff` | every stage, then `scripts/signoff.sh`: the sign-off run `signoff run signoff/itp.toml --record` and the project's own checks on the finished block |
 | `make views` | the hand-off views of the signed-off database in `build/views`, each checked (doc/integration.rst) |
@@ -76,7 +76,7 @@ The floorplan, scan, four-state and SLVT checks have negative cases that CI runs
 
 ## RTL freeze
 
-The RTL is frozen at commit 92913d5 (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. Two changes came after the freeze at 94b67dd. Commit b4dffeb makes the checkpoint keep the top stack entry S[sp], which a return followed by a call on the wrong path overwrites, and the repair write it back at the checkpoint's stack pointer, with a mispredicted call's push at sp + 1 at the same edge (bench run `stack_repair`). Commit 92913d5 compares both banks' words with the tag before the bank select, which took the bank select off the worst setup path of the release run of 862602e. The reference model of commit 7d15685 follows the changed specification, and the design review's findings on both commits are in the design review document. At the freeze the floorplan takes 4,749.5 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros. At 56% that gives a core of 135.216 um by 203.04 um and a die of 139.536 um by 207.36 um (28,934 um2), with a blocked channel of 13.25 um under the checkpoint macros whose rows the floorplan cuts (commit 6e983d6). The release block was made with the earlier rule of commit 97734b1, which raised the core to 205.2 um (die 29,236 um2) and so missed 3:2.
+The RTL is frozen at commit 92913d5 (`rtl/`, `models/` and `itp_pkg`'s six tagged tables), the last commit that changed it. Two changes came after the freeze at 94b67dd. Commit b4dffeb makes the checkpoint keep the top stack entry S[sp], which a return followed by a call on the wrong path overwrites, and the repair write it back at the checkpoint's stack pointer, with a mispredicted call's push at sp + 1 at the same edge (bench run `stack_repair`). Commit 92913d5 compares both banks' words with the tag before the bank select, which took the bank select off the worst setup path of the release run of 862602e. The reference model of commit 7d15685 follows the changed specification, and the design review's findings on both commits are in the design review document. At the freeze the floorplan takes 4,749.5 um2 of synthesized standard cells (ABC's buffers left out) and 10,553.7 um2 of macros. At 56% that gives a core of 135.216 um by 203.04 um and a die of 139.536 um by 207.36 um (28,934 um2), with a blocked channel of 13.25 um under the checkpoint macros whose rows the floorplan cuts (commit 6e983d6).
 
 ## Contents
 
@@ -96,11 +96,11 @@ The RTL is frozen at commit 92913d5 (`rtl/`, `models/` and `itp_pkg`'s six tagge
 ## Open work
 
 - Serial buffer chains: the electrical repair at placement strung the loads of high-fan-out nets on chains of up to 42 buffers, which gave the worst paths of three release runs (the stack pointer, the core reset and the retire queue's head pointer). A fan-out limit of 24 at placement (commit 862602e) leaves no chain longer than 9 (runs/flow-release-fanout.rst).
-- Outline: the release block's core is 135.216 um by 205.2 um (1.518 against 3:2 within 1%), because commit 97734b1 raised the core to keep the channel under the checkpoint macros out of the blocked class. Commit 6e983d6 cuts the rows of a blocked channel instead and keeps the area's own core of 135.216 um by 203.04 um (1.502). The release run of commit f65e221 (runs/release-repair-rounds.rst) has that core in a die of 139.536 um by 207.36 um (28,934 um2), and CI passes the floorplan check on a clean clone of commit c3af454. That run is not a release, because its ECO route misses setup (below).
-- Port buffers: a repair removed the port buffer of `scan_in[4]` in the release runs of 03563b0 (the ECO's setup repair) and bafcda7 (a repair before the global route), and the fix stage puts it back. The placement stage could mark every port buffer as not to be touched, as it does for the scan outputs' buffers, which needs a new run from the placement.
-- Global-route estimate: in the release run the global route read -54.6 ps and a second route of the same database -66.0 ps, while the ECO's repair on the extraction reached +27.6 ps and the finish +7.1 ps. With the two repair rounds of commit c3af454 the global route read -11.9 ps, but on the same netlist its estimate was more than 5% slower than the extraction on 156 of its 1,000 worst paths (runs/release-repair-rounds.rst).
-- The fix stage repeats the ECO stage's legalisation steps (the `duplicates` tool finds about 20 shared lines). Both stages share the route script since commit f65e221.
+- Port buffers: repairs before the fix stage removed the port buffer of `scan_in[4]` in the release runs of 03563b0 and bafcda7, and those of `scan_in[4]` and `scan_in[5]` in the current release run, and the fix stage puts them back. The placement stage could mark every port buffer as not to be touched, as it does for the scan outputs' buffers, which needs a new run from the placement.
+- Global-route estimate: in the release run the global route read -11.9 ps of setup, but on the same netlist its estimate was more than 5% slower than the extraction on 156 of its 1,000 worst paths (runs/release-repair-rounds.rst), and the ECO stage's repair of what the extraction shows then moves correlation_paths further.
+- The fix stage and its session in mode shift repeat the ECO stage's legalisation steps. The three stages share the route script since commit f65e221.
 - The resend and ready synchronisers keep the 400 ps crossing bound that only the request and acknowledge synchronisers need (design review, DR11).
 - Training rate: the sign-off bench's server window of 2,000 cycles holds one lookup per cycle on twelve seeds (0.37 to 0.42 training retires per cycle). In windows of 10,000 cycles on the RTL of 94b67dd it held on every seed up to 0.35 training retires per cycle, and the server mix itself (0.40) lost one lookup on seed 2 of twelve (runs/throughput.rst, section "Training rate on the RTL of 94b67dd"). Above 0.45 the losses grow, and the retire queue caps training near 0.6 per cycle.
-- ECO route: in the release run of f65e221 the ECO stage repaired the extraction to +39.24 ps, and the route of its 825 changed nets read -52.84 ps at the address pins of table 0's bank 0. The repair rebuilt the fan-out of `u_retire.head[2]` and timed the new nets on the placement estimate, and their route gave back 92 ps, where the stage allows 30 ps. A second round (`make second_eco`) repaired to +27.92 ps and its route read -50.96 ps at the same pins, so the ECO must time its new nets on a route of their own before it stops repairing.
+- ECO stage: it still reads the SDC before the extraction, so its port budgets count from another register than the sign-off's, and the fix stage repairs the hold that this leaves (runs/release-eco-global-route.rst). Its route of the changed nets gave back 36.3 ps of the +40.50 ps that their global route showed, and stopped three times on scan enable pins without an access point (DRT-1231) before the fourth attempt routed them.
+- Clock tree targets: on the release block the hclk mean is 26.7 ps ahead of the clk mean at SS, against 25 ps, and the clock pin of `tables[1].u_table.u_bank_1.u_sram` is 26.5 ps ahead of the clk mean, against 30 to 70 ps (finish log on the extraction). The clock tree stage of c3af454 built that tree, and no later stage changes it. The sign-off's `clocks` check does not hold these two targets.
 - The correlation and stage checks miss their targets on the kit's M2 and M3 resistance, which the set-up may not lower, and on the timing change between the stages.
