@@ -1,7 +1,7 @@
 Zephyr-ITP integration notes
 ============================
 
-Zephyr-ITP is delivered as one hard block (`itp`) of 139.536 um by 209.52 um, with its GDS, an abstract LEF, Liberty timing models at SS, TT and FF, the netlist, SPEF at each corner and the SDC of both modes. The core is 135.216 um by 205.2 um, inset 2.16 um from every edge of the block. The block is placed once per core, with its long west edge facing the fetch unit. Every figure below was measured on the release run that the project overview names, whose sign-off ended in SIGNOFF PASS.
+Zephyr-ITP is delivered as one hard block (`itp`) of 139.536 um by 207.36 um, with its GDS, an abstract LEF, Liberty timing models at SS, TT and FF, the netlist, SPEF at each corner and the SDC of both modes. The core is 135.216 um by 203.04 um, inset 2.16 um from every edge of the block. The block is placed once per core, with its long west edge facing the fetch unit. Every figure below was measured on the block of the release run recorded in "Release run with the ECO timed on the global route". The sign-off command ended in SIGNOFF PASS on this block. The block is not signed off, because the project's own checks listed in the project overview fail on it.
 
 Pins
 ----
@@ -11,14 +11,14 @@ Signal pins are on M4 and M6 on the west edge and on M5 and M7 on the north and 
 =====================================  =====  ======  ====================  ======================
 Interface                              Bits   Edge    Layers (bits)         Span (um)
 =====================================  =====  ======  ====================  ======================
-`clk`                                  1      west    M4                    y 139.6
+`clk`                                  1      west    M4                    y 138.2
 `rst_n`                                1      west    M6                    y 74.7
-fetch request (`fetch_*`)              52     west    M4                    y 139.7 to 144.6
-prediction (`pred_*`)                  232    west    M4 (166), M6 (66)     y 69.9 to 119.4
-resolve (`resolve_*`)                  104    west    M4 (71), M6 (33)      y 12.5 to 69.8
-retire update (`retire_*`)             228    south   M5 (210), M7 (18)     x 0.7 to 124.1
-AHB-Lite with `hclk` and `hresetn`     88     north   M5 (56), M7 (32)      x 80.3 to 138.8
-scan (`scan_*`)                        17     north   M5 (11), M7 (6)       x 8.7 to 119.6
+fetch request (`fetch_*`)              52     west    M4                    y 138.3 to 143.2
+prediction (`pred_*`)                  232    west    M4 (159), M6 (73)     y 69.2 to 116.2
+resolve (`resolve_*`)                  104    west    M4 (92), M6 (12)      y 16.6 to 69.1
+retire update (`retire_*`)             228    south   M5 (206), M7 (22)     x 0.7 to 122.8
+AHB-Lite with `hclk` and `hresetn`     88     north   M5 (71), M7 (17)      x 83.2 to 138.8
+scan (`scan_*`)                        17     north   M5 (10), M7 (7)       x 8.3 to 119.6
 =====================================  =====  ======  ====================  ======================
 
 Signals are routed on M2 to M7, and the abstract blocks M1 to M7 over the whole outline. The chip may route over the block on M8 and M9 only where the block's supply straps leave room.
@@ -40,12 +40,12 @@ The chip's clock tree must allow for the block's own insertion delay. The latenc
 ===============================  ========  ========  ========
 Clock (mode)                     SS (ps)   TT (ps)   FF (ps)
 ===============================  ========  ========  ========
-`clk` (func)                     356.3     266.5     216.8
-`hclk` (func)                    343.7     254.1     202.9
-`shift_clk` (shift)              355.4     265.6     215.8
+`clk` (func)                     365.1     273.3     222.9
+`hclk` (func)                    338.4     252.1     202.6
+`shift_clk` (shift)              363.2     271.8     221.5
 ===============================  ========  ========  ========
 
-Every clock check of sign-off passed. The `clk` port register furthest from the mean (`keys[0].u_key.lookup_pc[28]`) is clocked 35.9 ps after it at SS, where 62.5 ps is allowed, and every `hclk` port register is within 7.0 ps of its mean, where 125 ps is allowed. The worst clock-pin slew at TT is 38.8 ps against 60 ps. The `hclk` tree reaches its registers 12.4 to 13.9 ps before the `clk` tree, which shift mode times as one clock.
+Every clock check of sign-off passed. The `clk` port register furthest from the mean (`keys[0].u_key.lookup_pc[16]`) is clocked 47.3 ps after it at SS, where 62.5 ps is allowed, and every `hclk` port register is within 12.7 ps of its mean, where 125 ps is allowed. The worst clock-pin slew at TT is 32.6 ps against 60 ps. The `hclk` tree reaches its registers 20.3 to 26.7 ps before the `clk` tree, which shift mode times as one clock.
 
 Resets
 ------
@@ -81,18 +81,18 @@ The slacks are the worst port paths of each interface in sign-off's timing of mo
 Interface              Input      Output     Input       Input       Output       Output
                        delay      delay      setup (ps)  hold (ps)   setup (ps)   hold (ps)
 =====================  =========  =========  ==========  ==========  ===========  ===========
-fetch request          500 ps     560 ps     39.6        11.1        358.7        79.2
-prediction             680 ps     560 ps     50.4        13.4        293.2        48.8
-resolve                680 ps     560 ps     79.1        11.5        242.0        136.0
-retire update          625 ps     560 ps     68.4        11.5        249.7        112.3
-AHB-Lite               1,250 ps   1,250 ps   424.6       11.2        903.7        57.2
-`hresetn`              1,250 ps   none       657.9       35.4        none         none
-scan (mode func)       680 ps     560 ps     244.4       11.3        not timed    not timed
+fetch request          500 ps     560 ps     155.9       10.5        392.6        107.6
+prediction             680 ps     560 ps     17.2        18.9        273.6        58.0
+resolve                680 ps     560 ps     130.0       10.2        338.2        129.3
+retire update          625 ps     560 ps     89.3        10.3        261.1        120.8
+AHB-Lite               1,250 ps   1,250 ps   358.1       27.8        843.3        94.8
+`hresetn`              1,250 ps   none       559.3       77.3        none         none
+scan (mode func)       680 ps     560 ps     265.9       4.6         not timed    not timed
 =====================  =========  =========  ==========  ==========  ===========  ===========
 
-The tightest input is `fetch_thread`, which reaches the lookup registers of the key unit. `pred_ready` reaches the enables of the prediction queue's clock gates. `rst_n` met its 1,250 ps bound with 1,195.7 ps of recovery slack at SS. The readies of the fetch, resolve and retire ports and `pred_valid` leave through a gate on the ready reset synchroniser, which `rst_n` sets asynchronously, so they fall at once when `rst_n` falls. That synchroniser drives only those gates and the accept logic behind them.
+The tightest input is `pred_ready`, which reaches the enables of the prediction queue's clock gates. `rst_n` met its 1,250 ps bound with 1,178.5 ps of recovery slack at SS. The readies of the fetch, resolve and retire ports and `pred_valid` leave through a gate on the ready reset synchroniser, which `rst_n` sets asynchronously, so they fall at once when `rst_n` falls. That synchroniser drives only those gates and the accept logic behind them.
 
-In scan shift (mode `shift`) every port has a budget of 4 ns at 100 MHz, and every port met it at every corner. The least setup slack was 5,158.3 ps (`haddr[6]` at SS). The least hold slacks were 10.2 ps on an input (`fetch_pc[47]` at FF), 10.4 ps on a scan input (`scan_in[1]` at FF) and 47.3 ps on an output (`hrdata[3]` at FF).
+In scan shift (mode `shift`) every port has a budget of 4 ns at 100 MHz, and every port met it at every corner. The least setup slack was 5,080.5 ps (`haddr[6]` at SS). The least hold slacks were 9.9 ps on an input (`resolve_pc[15]` at FF), 4.2 ps on a scan input (`scan_in[3]` at FF) and 58.3 ps on an output (`pred_target[21]` at FF).
 
 Supplies, power and IR drop
 ---------------------------
@@ -102,26 +102,26 @@ The supply pins are the block's M9 straps, which run the full height of the core
 =====  ======  =====  ======  ============  ==========  ==================================
 Pin    Use     Layer  Straps  Width (um)    Pitch (um)  Left edges (um)
 =====  ======  =====  ======  ============  ==========  ==================================
-`VDD`  power   M9     6       1.6           21.6        8.56 to 116.56, y 2.151 to 207.369
-`VSS`  ground  M9     7       1.6           21.6        5.36 to 134.96, y 2.151 to 207.369
+`VDD`  power   M9     6       1.6           21.6        8.56 to 116.56, y 2.151 to 205.209
+`VSS`  ground  M9     7       1.6           21.6        5.36 to 134.96, y 2.151 to 205.209
 =====  ======  =====  ======  ============  ==========  ==================================
 
-Sign-off measured 81.68 mW at TT on the bench's workload run (11,957.2 ns in mode func, 976.6 nJ), with activity from a simulation without cell delays, so glitch power is left out. The groups are sign-off's own. The SRAM figures are estimates. Sign-off counts what the macros' Liberty states and adds the specification's fixed figure per macro (2.0 mW for each `fakeram_256x64`, 1.2 mW for each `fakeram7_128x64`).
+Sign-off measured 82.00 mW at TT on the bench's workload run (11,957.2 ns in mode func, 980.5 nJ), with activity from a simulation without cell delays, so glitch power is left out. The groups are sign-off's own. The SRAM figures are estimates. Sign-off counts what the macros' Liberty states and adds the specification's fixed figure per macro (2.0 mW for each `fakeram_256x64`, 1.2 mW for each `fakeram7_128x64`).
 
 =======================================  ==========  ======
 Group                                    Power (mW)  Share
 =======================================  ==========  ======
-SRAM macros, from their Liberty          37.10       45.4%
-SRAM macros, fixed figure per macro      30.40       37.2%
-clock network                            3.94        4.8%
-registers                                4.62        5.7%
-combinational logic                      5.62        6.9%
-total                                    81.68       100%
+SRAM macros, from their Liberty          37.13       45.3%
+SRAM macros, fixed figure per macro      30.40       37.1%
+clock network                            3.90        4.8%
+registers                                4.62        5.6%
+combinational logic                      5.95        7.3%
+total                                    82.00       100%
 =======================================  ==========  ======
 
-Of the Liberty figure, the fourteen 256 x 64 macros take 32.43 mW and the two 128 x 64 macros 4.67 mW. The clock network is the tree's 1,064 buffers, 55 delay buffers and 73 clock gates.
+Of the Liberty figure, the fourteen 256 x 64 macros take 32.44 mW and the two 128 x 64 macros 4.69 mW. The clock network is the tree's 1,068 buffers, 33 delay buffers and 73 clock gates.
 
-The static IR drop, with ideal supplies on the M9 pin shapes of each net (six of `VDD`, seven of `VSS`), was 5.56 mV (0.79%) on `VDD` and 5.44 mV (0.78%) on `VSS`, both worst at the history bank's SRAM (`u_checkpoint.u_history_bank.u_sram`), against the limit of 2%. The chip's own drop from its bumps to these straps comes on top.
+The static IR drop, with ideal supplies on the M9 pin shapes of each net (six of `VDD`, seven of `VSS`), was 5.52 mV (0.79%) on `VDD` and 5.38 mV (0.77%) on `VSS`, both worst at the history bank's SRAM (`u_checkpoint.u_history_bank.u_sram`), against the limit of 2%. The chip's own drop from its bumps to these straps comes on top.
 
 Scan
 ----
@@ -144,12 +144,12 @@ The chains are ordered by clock leaf after the clock tree is built, and no chain
 Cell mix
 --------
 
-SLVT cells were 9.5% of the standard cells after routing (4,253 of 44,841, with the 4,286 taps and endcaps counted and fill left out), against a limit of 32%.
+SLVT cells were 9.6% of the standard cells after routing (4,345 of 45,350, with the 4,287 taps and endcaps counted and fill left out), against a limit of 32%.
 
 Views
 -----
 
-`make views`, run after `make signoff`, writes the views into `build/views/` and then checks each one. It takes the signed-off database (`build/itp/final.odb`) and sign-off's SPEF of each corner, and it fails when an input or a view is missing or when a check fails. `make check-views` repeats the checks alone. The build, technology, sign-off and output folders can be moved with `BUILD_DIR`, `TECH_DIR`, `SIGNOFF_DIR` and `VIEWS_DIR`.
+`make views`, run after `make signoff`, writes the views into `build/views/` and then checks each one. It takes the release database (`build/itp/final.odb`) and sign-off's SPEF of each corner, and it fails when an input or a view is missing or when a check fails. `make check-views` repeats the checks alone. The build, technology, sign-off and output folders can be moved with `BUILD_DIR`, `TECH_DIR`, `SIGNOFF_DIR` and `VIEWS_DIR`.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ Views
      - a copy of the finished block's GDS
      - the hash that sign-off recorded for its GDS
    * - `itp.lef`
-     - `write_abstract_lef` on the signed-off database, with M1 to M7 blocked over the outline, the M8 straps kept and M9 left to the supply pins
+     - `write_abstract_lef` on the release database, with M1 to M7 blocked over the outline, the M8 straps kept and M9 left to the supply pins
      - its size against the die, its signal pins and directions against the netlist's ports, one power and one ground pin on M9 only, M1 to M7 blocked over the outline, M8 straps present and no obstruction on M9
    * - `itp_SS.lib`, `itp_TT.lib`, `itp_FF.lib`
      - `write_timing_model` in one session per corner, from the database, that corner's sign-off SPEF and the SDC of mode func without `set_driving_cell`
@@ -177,13 +177,13 @@ Views
      - copies of the SDC files that the sign-off configuration names for each mode
      - byte for byte against the committed file and the hash that sign-off recorded for it
 
-The views of the delivered block were made and checked by `make views` on the release run's database, with every check passed. The negative case (`bash tests/cases/views_broken.sh`, after `make views`) breaks a copy of the views in seven ways and passes only when every check fails as it must.
+The views are made by `make views` from the release database. They were not yet made for this block, so none of the checks above has run on it. The negative case (`bash tests/cases/views_broken.sh`, after `make views`) breaks a copy of the views in seven ways and passes only when every check fails as it must.
 
 Notes on the views:
 
-- The abstract's M1 to M7 obstruction is written by the flow, because `write_abstract_lef` in OpenROAD 26Q2 takes only `-bloat_factor` and `-bloat_occupied_layers`. Its plain shapes leave gaps in the signal layers, and its bloated form covers M8 and M9 as well and stops short of the east edge (by a distance not measured on the release build).
-- The models carry no input driver. With the SDC's `BUFx4_ASAP7_75t_L` driver left in, every clock-to-output arc of the FF model comes out longer (by an amount not measured on the release build), which the chip would read as hold margin on the paths that the block launches. The chip times the block's inputs with its own drivers.
-- The models are of mode func with `scan_en` held low, so `scan_in`, `scan_out` and `scan_en` carry no arcs. 269 outputs have a clock-to-output arc. Scan shift at the chip is timed on the netlist and SPEF with the SDC of mode shift.
+- The abstract's M1 to M7 obstruction is written by the flow, because `write_abstract_lef` in OpenROAD 26Q2 takes only `-bloat_factor` and `-bloat_occupied_layers`. Its plain shapes leave gaps in the signal layers, and its bloated form covers M8 and M9 as well and stops short of the east edge (by a distance not measured on this block).
+- The models carry no input driver. With the SDC's `BUFx4_ASAP7_75t_L` driver left in, every clock-to-output arc of the FF model comes out longer (by an amount not measured on this block), which the chip would read as hold margin on the paths that the block launches. The chip times the block's inputs with its own drivers.
+- The models are of mode func with `scan_en` held low, so `scan_in`, `scan_out` and `scan_en` carry no arcs. The number of outputs with a clock-to-output arc was not measured on this block. Scan shift at the chip is timed on the netlist and SPEF with the SDC of mode shift.
 - The supply pins appear in the models as inputs without arcs or capacitance.
 - The models keep a combinational arc from `hresetn` to `hreadyout`, which the SDC cuts because the release of `hresetn` leaves `hreadyout` at its reset value.
 - ASAP7 has one extraction rules set, so the three SPEF files are the same.
